@@ -66,8 +66,9 @@ The four streams use valid and ready. A transfer takes place at a rising edge
 of ``clk_core`` at which both are high. A sender must hold valid and data
 steady until the transfer, and a receiver may raise or drop ready at any
 edge. The verifier's own ``*_valid`` and ``*_ready`` outputs come straight
-from registers and are low while ``rst_core_n`` is asserted and in the first
-cycle after it is released.
+from registers. Because the reset pin passes a two-flop synchronizer, they
+are low from the third ``clk_core`` edge after ``rst_core_n`` falls until at
+least the third edge after it rises. No transfer is accepted in that time.
 
 Lookup and response
 -------------------
@@ -202,8 +203,8 @@ follows.
 * Two lookups of the same line, or of lines on the same leaf, are both
   answered, and the later one never causes a second fetch of a node that is
   already in flight. Their responses may leave in either order.
-* A lookup of a node that is being fetched or hashed waits for that node's
-  outcome and answers with it.
+* A lookup whose leaf is being fetched or hashed waits for the outcome of
+  that walk and answers with it.
 * A second fill with the same slot tag is dropped and logged as STALE_FILL.
 * A lookup that reaches the tag compare after CONTROL.enable has been
   cleared answers DISABLED. Walks already in flight finish and answer
@@ -227,8 +228,8 @@ rst_fabric_n    8 cycles of clk_fabric         AHB slave and the fabric half of 
 Each reset is synchronized into its own domain and then acts synchronously,
 so both clocks must run while a reset is asserted. While the fabric side is
 in reset ``ahb_readyout`` is 0, and it rises in the cycle after the reset
-ends. A core reset alone drops
-every walk; lookups accepted before it get no answer. A fabric reset alone
-drops the transfer that its side of the bridge holds. A write that the core
-side had already taken completes, otherwise it is not performed. The core
-never performs a partial or corrupted write.
+ends. A core reset alone drops every walk, and lookups accepted before it
+get no answer. A fabric reset alone drops the transfer that its side of the
+bridge holds. A write that the core side had already taken completes, and
+otherwise it is not performed. The core never performs a partial or
+corrupted write.

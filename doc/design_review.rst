@@ -1,0 +1,188 @@
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements by
+working concrete cases through it and recomputing its budgets. Every finding
+was accepted, and its fix is part of the specification. Rows R1 to R12 come
+from that review. A second review of the cache and walk rules added rows S1
+to S6.
+
+Runs marked "not run yet" do not exist at the time of writing. Bench runs are
+named by their plusargs, and the Murphi models are in ``model/murphi/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The engine stage (mux, add, XOR, add, XOR) was estimated at 750 ps
+       against a budget of 749 ps with LVT, and a hand netlist with 1.5 fF a
+       net timed 790 ps. The choice of a four-stage round was left until after
+       the outline was fixed.
+     - high
+     - The stage count is decided in the trial netlist from placed SS timing
+       with scan flops, before RTL freeze. The adder carries use SLVT, and the
+       engine regions are sized for the four-stage case.
+     - Placed-timing run of the trial netlist in ``runs/``, with the engine's
+       worst path in its record
+   * - R2
+     - The IR plan added 4 mW to every macro on top of the 3.09 mW that the
+       fakeram Liberty already gives, about 123 mW or 3.2 W/mm2 in all. With
+       one source point a bump the drop read about 5.3% against a limit of
+       2.4%.
+     - high
+     - Only the 64x256 macros get 0.91 mW added. Bumps are 16 um pads fed at
+       the points of the M9 straps under each, and M8 and M9 are sized first.
+     - First IR run on the power-virus activity, with its IR map (not run yet)
+   * - R3
+     - With the set taken from I[5:0], a cold walk of line 0 at depth 8 needs
+       all eight levels in set 0 of a 4-way cache and never allocates.
+       19,720 lines need five or more ways of one set.
+     - high
+     - Set {L[1:0], I[3:0]} and tag {L[2], I[23:4]}, so only levels L and L+4
+       share a set and a walk needs at most two ways of any set.
+     - ``test=walks`` (line 0 and line 19,715,016 at depth 8 from a cold
+       cache), ``slot_messages.m`` (ways needed per set)
+   * - R4
+     - Lines X and X+1 of one leaf, accepted on consecutive cycles, both miss
+       at L2 before X's walk allocates. X+1 probes from level 1, never looks
+       at level 0 again and fetches the leaf a second time. The node where a
+       walk stops can also be evicted before allocation.
+     - high
+     - Walk setup is serialized, probes start at level 0, setup ends when its
+       tag writes have drained, and the stop node is pinned.
+     - ``test=walks`` (eight lines a leaf back to back, counting fetches),
+       ``lookup_pipeline.m``
+   * - R5
+     - After a core reset with fetches out, slot 0 is reused for line 0x7000,
+       the old fill for slot 0 lands in it, its MAC fails and a false
+       integrity error goes east.
+     - high
+     - The memory side is reset with ``rst_core_n`` and discards fetches in
+       flight. A fill to a slot that is not pending is dropped and logged, and
+       invalidate is accepted only while disabled and idle.
+     - ``test=reset_core`` (memory model follows the rule), ``test=errors``
+       (a stale fill is dropped and logged)
+   * - R6
+     - Walk A's level-3 node fails and its pending levels 0 to 2 are
+       invalidated while their fetches are out. A new lookup of the same leaf
+       joins a walk that no longer exists and never answers, and 32 of them
+       block the lookup port.
+     - high
+     - A fifth slot state, draining. Lookups and probes wait on it, allocation
+       skips it, and its fill returns it to invalid.
+     - ``test=errors`` (MAC failure with late fills and a repeat lookup of the
+       failed leaf), ``slot_messages.m``
+   * - R7
+     - With the walk table full, a miss at L2 either blocks L0 and L1, so that
+       no replay can enter and no entry is ever freed, or is dropped after it
+       was accepted.
+     - medium
+     - An entry is held from acceptance, ``lookup_ready`` is high only while
+       free entries outnumber lookups in L0 to L2, and a hit releases its
+       entry at L2.
+     - ``test=full``, ``lookup_pipeline.m``
+   * - R8
+     - ``rst_fabric_n`` falls 2.3 ns after the bridge loads a write. The core
+       samples the request after the fabric's address and data registers
+       were cleared and writes 0 to address 0. Outputs cleared by an
+       asynchronous reset switch at arbitrary times.
+     - medium
+     - The bridge's address, data, write flag and read data registers have no
+       reset. Resets act synchronously after their synchronizer, and every
+       output is a register.
+     - ``test=bridge``, ``test=reset_fabric``, ``test=reset_both``
+   * - R9
+     - A fill writes both halves of its way and every lookup reads one half of
+       all four ways, so no lookup runs in a fill cycle and the power virus
+       cannot touch every macro. Back-to-back fills also last only about 335
+       cycles before the engines' drain rate limits them.
+     - medium
+     - A lookup shares a cycle with a fill and skips the way being written.
+       The virus is a phase of the workload run, bracketed by FIGURE times
+       that give the power window.
+     - ``test=workload``, with its macro-enable activity reported (not run
+       yet)
+   * - R10
+     - The hash scheduler picks slot (12, 1), but nothing in flops gives that
+       node's level, index, parent set or counter index.
+     - medium
+     - Each slot holds its owning walk and its level in flops, and the
+       identity comes from that walk's line index.
+     - ``test=walks`` (out-of-order fills at every depth)
+   * - R11
+     - The engine count was to follow synthesized cells, but the target counts
+       placed instances. The fakeram's 50 ps hold against 33 ps clock to
+       output at FF would add 4,700 to 11,800 delay cells on 2,360 macro
+       inputs, and ``node_cache`` was underestimated.
+     - medium
+     - The target counts placed cells. The engine count is chosen from the
+       first synthesis and the growth seen at the first placement. The macro
+       clock pins are about 50 ps early, and ``node_cache`` is re-estimated
+       at 9,000 cells.
+     - Cell report of the first synthesis and placement, and the hold report
+       at FF (not run yet)
+   * - R12
+     - Macro rows starting at x = 12 um ended at 189 um and left a 36 um
+       column for four engines, 60% dense at synthesis and 86% for the
+       four-stage variant, against 18% elsewhere.
+     - medium
+     - The rows are flush with the west edge. The engines take the east 48 um
+       column and the east 30 um of the band, about 10,700 um2, at no more
+       than 45% at synthesis.
+     - Density map and layout picture of the first placement (not run yet)
+   * - S1
+     - A lookup of verified leaf X in set 5 way 2, in the cycle that a fill
+       writes set 9 way 2, hits in way 2 and selects a data macro output that
+       was never read for X.
+     - high
+     - A lookup whose tag hits a way whose data macro did not read its set in
+       that cycle is retried through the replay path and still answers with
+       the right counter.
+     - ``test=workload`` (lookups against fills in the power-virus phase),
+       ``test=random``
+   * - S2
+     - A walk fails while a lower node of it is in an engine. The slot is
+       invalidated and reused, and the late match sets MAC-ok on the new
+       node, which authenticates a forged node.
+     - high
+     - A slot invalidated while an engine holds its node stays unavailable
+       until the result returns and is discarded.
+     - ``test=errors``, ``slot_messages.m`` (late hash result)
+   * - S3
+     - Before the new tag write of a reused slot, its tag macro still holds
+       the tag of evicted node X, so a lookup of X matches and joins the wrong
+       walk.
+     - high
+     - Each slot has a tag-valid bit, cleared at reservation and set by the
+       tag write. Lookups and probes ignore a match while it is clear.
+     - ``test=random``, ``lookup_pipeline.m``
+   * - S4
+     - A joiner resolves first after a MAC failure and releases the failed
+       slot, so the owner of the failed node never answers.
+     - high
+     - Every walk whose chain contains the failed slot, owner and direct or
+       indirect joiners, is marked to answer INTEGRITY before any slot is
+       released.
+     - ``test=errors`` (owner whose node fails while a joiner resolves
+       first), ``slot_messages.m``
+   * - S5
+     - Walks that pinned verified ancestors while probing wait for slots in a
+       full set that only their own pins keep full, and deadlock.
+     - high
+     - A walk whose reservation fails releases the pin or join that it took
+       while probing and probes again from level 0 on retry.
+     - ``test=full``, ``slot_messages.m`` (deadlock)
+   * - S6
+     - Two channels share a tree key, and a node copied from one channel's
+       tree to the same position in the other's verifies.
+     - high
+     - The channel number (register CHANNEL) enters word 15 of the initial
+       block of the node MAC.
+     - ``test=registers`` (a node MAC made with another channel number
+       fails)
