@@ -47,7 +47,8 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - Set {L[1:0], I[3:0]} and tag {L[2], I[23:4]}, so only levels L and L+4
        share a set and a walk needs at most two ways of any set.
      - ``test=walks`` (line 0 and line 19,715,016 at depth 8 from a cold
-       cache), ``slot_messages.m`` (ways needed per set)
+       cache). ``slot_messages.m`` and ``lookup_pipeline.m`` keep every node
+       in one set, so they do not show this item at their size.
    * - R4
      - Lines X and X+1 of one leaf, accepted on consecutive cycles, both miss
        at L2 before X's walk allocates. X+1 probes from level 1, never looks
@@ -56,8 +57,10 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - high
      - Walk setup is serialized, probes start at level 0, setup ends when its
        tag writes have drained, and the stop node is pinned.
-     - ``test=walks`` (eight lines a leaf back to back, counting fetches),
-       ``lookup_pipeline.m``
+     - ``test=walks`` (eight lines a leaf back to back, counting fetches, and
+       ``reservation_retry``). ``lookup_pipeline.m`` catches probes that do
+       not start at level 0, but does not show the tag-drain rule at its
+       size, so the bench covers that rule.
    * - R5
      - After a core reset with fetches out, slot 0 is reused for line 0x7000,
        the old fill for slot 0 lands in it, its MAC fails and a false
@@ -77,7 +80,8 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - A fifth slot state, draining. Lookups and probes wait on it, allocation
        skips it, and its fill returns it to invalid.
      - ``test=errors`` (MAC failure with late fills and a repeat lookup of the
-       failed leaf), ``slot_messages.m``
+       failed leaf, ``fill_with_failure``, ``probe_at_failure``,
+       ``join_at_failure``), ``slot_messages.m``, ``lookup_pipeline.m``
    * - R7
      - With the walk table full, a miss at L2 either blocks L0 and L1, so that
        no replay can enter and no entry is ever freed, or is dropped after it
@@ -86,7 +90,8 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - An entry is held from acceptance, ``lookup_ready`` is high only while
        free entries outnumber lookups in L0 to L2, and a hit releases its
        entry at L2.
-     - ``test=full``, ``lookup_pipeline.m``
+     - ``test=full`` (``replay_with_full_table``), ``lookup_pipeline.m``
+       (``lookup_ready``)
    * - R8
      - ``rst_fabric_n`` falls 2.3 ns after the bridge loads a write. The core
        samples the request after the fabric's address and data registers

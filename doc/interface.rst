@@ -109,7 +109,10 @@ entry and frees the slot.
 
 The memory side is reset with ``rst_core_n``. When that reset asserts, it
 must discard every fetch still in flight, and it must send no fill for them
-afterwards. A fill that breaks this rule is dropped as stale.
+afterwards. A fill that breaks this rule is dropped as stale only when its slot is not
+waiting for a node. One that reaches a pending or draining slot cannot be told
+apart from the real fill and is taken, so the rule is binding on the memory
+side.
 
 Tree and node addresses
 -----------------------

@@ -186,23 +186,41 @@ L4    The response register at the east edge, which drives ``response_*``.
 ===== =====================================================================
 
 A hit therefore raises ``response_valid`` four cycles after acceptance, one
-cycle inside the limit of five. Replays use L1 to L4 in the same way.
+cycle inside the limit of five. Replays and retries enter at L0 and pass L1
+to L4 in the same way.
 
 At L2 a lookup is decided as follows:
 
 * a verified leaf is a hit, and the lookup releases its walk-table entry,
 * a pending or landed leaf makes the lookup join the walk that owns it,
-* a draining leaf makes it wait and try again later,
+* a draining leaf makes the lookup keep its entry and enter L0 again as a
+  retry,
 * a replay of a resolved walk hits,
 * a miss (no matching tag, or a match on a slot whose tag-valid bit is clear)
   turns the entry into a walk that waits for setup,
 * an out-of-range line answers RANGE, and while CONTROL.enable is 0 a
   new lookup answers DISABLED and starts no walk.
 
-An accepted lookup holds its walk-table entry from L0, and
-``lookup_ready`` is high only while free entries outnumber the lookups in L0
-to L2. A miss therefore always finds an entry, and a replay does not wait for
-one.
+The join is decided on the slot state after this cycle's walk resolution,
+not on the state read in L1. A way that a failure turns draining in the L2
+cycle makes the lookup a retry, and one that it turns invalid makes it a
+miss. Without this bypass a lookup can join a slot in the cycle that the
+slot's walk fails. The failure is decided from the flops at the start of
+that cycle and does not see the new join, so the lookup is never answered.
+The failure's doomed-slot vector (see "Resolution and replay") therefore
+reaches the L2 join logic in the same cycle. It does not touch the counter
+select, so the L2 path does not get longer. A hit needs no bypass, because
+its counter was read in L1 together with its tag while the slot was
+verified, and it is correct even if the way is evicted in the L2 cycle.
+
+An accepted lookup holds its walk-table entry from L0. A lookup accepted on
+``lookup_ready`` always takes L0, and a replay or retry takes L0 in a cycle
+with no accepted lookup. ``lookup_ready`` is a register. It is low while a
+replay or retry waits for L0, so that the waiting walk gets the next cycle,
+and otherwise high only while free walk-table entries outnumber the new
+lookups in L0 to L2. Replays and retries are not counted, because they
+already hold their entries. A miss therefore always finds an entry, and a
+replay does not wait for one.
 
 Macro sharing
 ~~~~~~~~~~~~~
@@ -217,6 +235,12 @@ It is retried instead, through the replay path, and still answers with the
 right counter. For example, a lookup of a verified leaf in set 5 way 2, in the
 cycle that a fill writes set 9 way 2, sees a tag hit in way 2, but the way 2
 data macro holds whatever it last read. The lookup goes round again.
+
+The tag macros serve the lookup in L1 first. Probe reads and the tag writes
+of walk setup use the cycles without a lookup in L1. A stream of hits can
+keep L1 busy in every cycle, so the wait of setup must be bounded, for
+example by holding ``lookup_ready`` low for one cycle once setup has waited
+a set number of cycles for the tag macros.
 
 Cache slots
 -----------
@@ -246,21 +270,27 @@ Besides its state, each slot holds:
 
 * a tag-valid bit, cleared when the slot is reserved and set when its tag
   write has been done,
-* a MAC-ok flag, set by a matching engine result,
+* a MAC-ok and a MAC-failed flag, one of which the engine result sets,
 * a pin count of the walks that refer to it,
 * its owning walk, its level and the way of its parent,
-* a flag that its node is in the hash scheduler or an engine.
+* a hash-busy flag, set when an engine loads the slot's node and cleared
+  when the engine's result comes back.
 
 Lookups and probes ignore a tag match while the slot's tag-valid bit is clear.
 Until the tag write lands, the tag macro still holds the tag of the node that
 the slot held before, and a lookup of that old node would otherwise join the
-new walk.
+new walk. A probe reads the tag and the tag-valid bit of each way in the same
+cycle.
 
-A slot can be allocated when it is invalid, or verified with a pin count of
-0, and when no engine holds its node. A draining slot is never allocated. The
-choice between allocatable slots of one set is free. The hash scheduler takes a
-node's identity from the owning walk's line index and the slot's level, which
-also gives it the parent's set and counter index.
+A slot can be allocated when its pin count is 0, its hash-busy flag is clear
+and it is invalid or verified. Invalid slots of the set are taken before a
+verified one is evicted. Pending, landed and draining slots are never taken.
+The hash scheduler takes a node's identity from the owning walk's line index
+and the slot's level, which also gives it the parent's set and counter index.
+
+In one cycle a slot's pin count can take an L2 join, a probe's pin or join,
+a reservation and the releases of walks that answer. The count adds all of
+them.
 
 Walks
 -----
@@ -282,13 +312,19 @@ upward, one tag read a cycle, and stops at the first of these:
 * the root, once level D-1 has been probed without a stop, because the top
   node's parent counter is a root register.
 
-A draining node on the path makes the walk wait and probe again later.
+A probe decides in the cycle after its tag read, on the slot state after
+that cycle's walk resolution, as a lookup does at L2. A match on a way that
+has turned invalid counts as no match, and one on a way that has turned
+draining as a draining node. A probe that went by the state it read could
+join a slot that a failure had just turned draining, and no result would
+ever come for it.
 
 The walk then reserves a slot for each node below the stop, in the slot
 flops and in a single cycle, or reserves none. If any set has no allocatable
-slot, the walk releases the pin or join that it took while probing and tries
-again later, probing afresh from level 0. No walk holds slots while it waits
-for more, and walks waiting for slots cannot deadlock on ancestors that they
+slot, or a probe has found a draining node, the walk releases the pin or
+join that it took and goes back to the setup queue holding nothing. Its next
+setup probes again from level 0. No walk holds slots while it waits for
+more, and walks waiting for slots cannot deadlock on ancestors that they
 pinned themselves.
 
 After a successful reservation the tag writes drain, one a tag macro each
@@ -304,8 +340,11 @@ Fetch, fill and hashing
 The fetches of a walk go north on consecutive cycles, each with its slot tag.
 Fills land in any order. A fill whose tag names a pending slot writes both
 data macros of its way and moves the slot to landed. A fill for a draining
-slot is dropped and frees the slot, and a fill for any other slot is dropped
-and logged as STALE_FILL.
+slot is dropped and returns the slot to invalid. A fill for an invalid,
+landed or verified slot is dropped and logged as STALE_FILL. A stale fill
+for a pending or draining slot cannot be told apart from the real one, and
+only the memory side's discard of its fetches at a core reset (see "Resets")
+keeps such fills out.
 
 A landed node is ready to hash once its parent counter is available, that is
 when the parent is landed or verified, or is the root. The hash scheduler
@@ -315,33 +354,48 @@ rate. A matching result sets MAC-ok. A node becomes verified when it has
 MAC-ok and its parent is verified. Verification therefore runs from the top
 down.
 
-If a slot is invalidated while an engine holds its node, the slot stays
-unavailable until the engine result comes back. That result is then
-discarded, and only after that is the slot free. A late match therefore cannot
-mark a node that has since been placed in the same slot.
+A slot whose node is in an engine keeps its hash-busy flag, and so cannot be
+allocated, even after a failure has made it invalid. A result that finds its
+slot invalid is discarded. A late match therefore cannot mark a node that has
+since been placed in the same slot. A result for a pending, verified or
+draining slot cannot occur.
 
 Resolution and replay
 ~~~~~~~~~~~~~~~~~~~~~
 
-A walk's chain is the list of slots from its leaf up to where it stopped,
-continued through the chain of any walk that it joined. A walk resolves when
-every node on its chain has a result.
+A walk refers to the slots that it owns, joined or pinned. It resolves when
+each of them has a result, that is, when the slot is verified, has failed its
+MAC, or lies below a failed slot through the parent ways. The chain of a
+joined walk is reached through those parent ways, so a joiner sees the
+outcome of the nodes above its join.
 
 If all nodes passed, the walk re-enters the lookup pipeline as a replay. Its
 leaf is verified and pinned, and the replay hits and sends the counter east
-through L2 to L4. The walk then releases its pins and its entry.
+through L2 to L4. The walk then releases its pins and its entry. Every OK
+answer comes from such a replay, while INTEGRITY answers go from the walk
+table to the response output directly.
 
-If a MAC check failed, the nodes above the highest failure are verified.
-Landed nodes at or below it are invalidated, and pending ones go to draining.
-Every walk whose chain contains the failed slot answers INTEGRITY, the owner
-of the slot as well as walks that joined it directly or through another walk,
-and all of them are marked to answer before any of these slots is released.
-Otherwise a joiner that resolved first could free the slot and leave the
-owner without an answer. The failure is logged once, not once for each walk
-that answers INTEGRITY.
+If a MAC check failed, the nodes above the highest failure are verified. The
+walk that owns the slot of the highest failure runs the failure. A walk that
+joined at or below that slot waits for the owner, so exactly one walk starts
+each failure. The failure dooms the failed slot and every pending or landed
+slot whose parent ways lead to it, and these form its doomed-slot vector of
+one bit a slot. Doomed slots that are landed become invalid, and pending ones
+become draining. A doomed slot whose fill lands in the same cycle becomes
+invalid, because as draining it would wait for a fill that has already come,
+and as landed it would have no owning walk.
 
-Slots stay pinned while any walk refers to them. A draining slot keeps lookups
-and probes of its node waiting until its fill has returned it to invalid.
+Every walk that refers to a doomed slot answers INTEGRITY. That is the owner,
+walks that joined directly or through another walk, and a walk still in setup
+with a join on a doomed slot, which leaves setup. All of them are marked in
+the cycle of the failure, and each keeps its pins until it has answered, so
+no doomed slot can be allocated before the last of them has answered.
+Otherwise a joiner that answered first could free a slot and leave the owner
+without an answer. A walk on another branch that only joined or pinned an
+ancestor of the failed slot is not affected. The failure is logged once, not
+once for each walk that answers INTEGRITY.
+
+Slots stay pinned while any walk refers to them.
 
 Hash engine
 -----------
@@ -696,8 +750,202 @@ estimates (design review item R2).
 Protocol model
 --------------
 
-The slot and walk protocol is model-checked by two Murphi models (``make
-model``).
+The slot and walk rules in "Cache slots" and "Walks" are model-checked with
+two Murphi models in ``model/murphi/``, which the Rumur model checker
+translates into a C checker. Both models pass at the sizes below.
+
+``slot_messages.m`` is the message model. Every fill, hash result, walk step
+and response is one atomic step that can come in any order and after any
+delay, and a message that a slot's state does not expect stops the check with
+an error. ``lookup_pipeline.m`` is the cycle model. One rule is one clock
+cycle of L0 capture, the L1 read of tags, slot flops and counters, the L2
+decision, and walk setup (probe read, probe decision, reservation and tag
+write drain). The tag macros, data macros, slot flops and walk table are
+separate state, so the model sees every decision that is taken on a value
+read a cycle earlier.
+
+Sizes
+~~~~~
+
+Both models keep every node in one set. Their leaves A, B and C stand for
+leaves 0, 16 and 32, and their upper level for level 4, whose node 0 shares
+set 0 with those leaves. Levels 1 to 3 lie in other sets and are left out, so
+a walk's chain is leaf, level 4 and root.
+
+=================== ===== ===== ===================== ==============================
+Model               Ways  Walks Lines on leaves       Faults in a run
+=================== ===== ===== ===================== ==============================
+``slot_messages``   3     3     two on A, one on B    2 tampered fills, 1 stale fill
+``lookup_pipeline`` 3     2     two on A, one each on 2 failed MACs
+                                B and C
+=================== ===== ===== ===================== ==============================
+
+The message model needs three walks, because an indirect joiner takes three
+(walk C joins leaf A, which walk B owns after joining walk A's level-4 node).
+The cycle model needs a fourth node, because with three nodes in three ways
+no verified way is ever evicted. It keeps two walks, because three walks with
+four lines had not finished after five minutes, at 8.9 million states and
+still growing. With two walks lookups outnumber walk entries, so the
+``lookup_ready`` rule is exercised.
+
+Properties
+~~~~~~~~~~
+
+================================= ===============================================
+Property                          How it is checked
+================================= ===============================================
+Each lookup answered exactly once An outstanding flag per line, set at acceptance
+                                  and cleared by the one response, which asserts
+                                  that it was set. An invariant counts exactly
+                                  one walk or pipeline stage for each
+                                  outstanding line.
+No lookup lost or stuck           A liveness property per line, so that from
+                                  every reachable state a state without that
+                                  lookup outstanding can be reached. Stuck
+                                  states are reported as well.
+OK carries its line's counter     At every hit and replay the counter read must
+                                  come from the line's own leaf and from
+                                  authentic data.
+No match on a clear tag-valid bit The compare qualifies every way with the
+                                  tag-valid bit read in L1, and the counter check
+                                  above fails when it does not.
+No node in two slots              Invariant over all pairs of valid slots.
+No second fetch of a node         Invariant over the fetches out, and an
+                                  assertion that a reservation never fetches a
+                                  node that any slot holds.
+One owner a slot                  The owner must be a live walk that holds the
+                                  slot as its own, and no other walk claims it.
+Pin counts                        Every slot's pin count equals the number of
+                                  walk references to it.
+At most two ways a set per walk   Assertion at every reservation.
+Draining slots never allocated    Assertion at every reservation, and an
+                                  invariant that a draining slot has its fetch
+                                  out, so its fill will come.
+MAC-ok only on its own contents   A hash result carries the contents that it was
+                                  computed on, and only a landed slot that still
+                                  holds them may take it.
+Nothing tampered is verified      Invariant on every verified slot, and every
+                                  failure must start from a slot with tampered
+                                  data.
+================================= ===============================================
+
+Cover statements name the cases that each model must reach. Among them are a
+stale fill dropped, a late hash result discarded, a draining slot freed by its
+fill, a failed reservation, a verified slot evicted, a probe that joins and
+one that pins at level 4, a lookup that joins at the leaf, an indirect joiner
+that answers INTEGRITY, every walk answering INTEGRITY from one failure, a
+walk in setup caught by a failure, a stale tag hidden by its tag-valid bit, a
+lookup that skips the way being filled, and ``lookup_ready`` low for want of a
+walk entry. Rumur counts a cover that is never reached as an error, so a run
+that passes has reached all of them.
+
+Results
+~~~~~~~
+
+The figures below were measured with two checker threads, Rumur 2025.02.02
+and gcc 12.4 at ``-O2 -mcx16``. With one thread the state and rule counts
+are the same, and the wall times are 27.9 s and 71.9 s.
+
+=================== ========= =========== =========
+Model               States    Rules fired Wall time
+=================== ========= =========== =========
+``slot_messages``   227,278   1,763,231   15.4 s
+``lookup_pipeline`` 901,201   2,223,906   53.6 s
+=================== ========= =========== =========
+
+The message model passed once its own bookkeeping was right. The cycle model
+found three faults in the rules as first planned. All three are fixed in the
+model and in the sections above.
+
+1. Fill and failure in one cycle. Line 1 misses, and its walk reserves leaf A
+   and the level-4 node. The level-4 node lands and fails its MAC, and in the
+   cycle that the walk runs the failure the leaf's fill lands too. If the slot
+   goes draining, it waits for a fill that has already come and every later
+   lookup of leaf A waits for ever. If it goes landed, it has no owning walk.
+   The slot now becomes invalid ("Resolution and replay").
+2. Probe decision on a stale read. Lines 0 and 1 miss. Line 1's walk owns
+   leaf A and level 4, and level 4 fails. Line 0's walk reads the tags for its
+   level-0 probe in the cycle that the failure turns leaf A draining, and one
+   cycle later it joins the draining slot on what it read. No result comes for
+   it, and line 0 is never answered. Probes now decide on the state after the
+   walk resolution of their cycle ("Setup").
+3. L2 join on a stale read. The same case through the pipeline. Line 0 reads
+   leaf A pending in L1, and line 1's walk fails in the cycle that line 0 is
+   in L2. The failure is decided from the flops at the start of that cycle and
+   does not see the new join, and line 0 is never answered. The L2 join now
+   uses the same bypass ("Lookup pipeline").
+
+Rules that the models fixed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan left these rules open or stated them loosely, and the models had to
+decide them. They are now stated in the sections above:
+
+* the hash-busy flag of each slot, and what a late hash result does
+  ("Cache slots", "Fetch, fill and hashing"),
+* which walk runs a failure, which slots it dooms and which walks answer
+  INTEGRITY ("Resolution and replay"),
+* the allocation order, invalid slots before verified ones ("Cache slots"),
+* the release of all references after a failed reservation or a draining
+  probe, and the next probe from level 0 ("Setup"),
+* the retry of a lookup whose leaf is draining, and the return of a draining
+  slot to invalid ("Lookup pipeline", "Fetch, fill and hashing"),
+* pin counts that add every update of one cycle ("Cache slots"),
+* L0 arbitration, ``lookup_ready`` and the use of the tag macros ("Lookup
+  pipeline", "Macro sharing"),
+* INTEGRITY answers straight from the walk table, and OK answers only from
+  replays ("Resolution and replay"),
+* stale fills ("Fetch, fill and hashing").
+
+To see that the checks can fail, twelve rules were taken out one at a time
+from copies of the models, with the covers removed so that only the
+properties judged them. They were the hash-busy flag (for all slots and for
+invalid slots only), the ban on allocating draining slots, the marking of
+every walk that refers to a doomed slot, the drop of fills to slots that are
+not pending, the tag-valid qualification, the count of lookups in L0 to L2
+for ``lookup_ready``, the two bypasses, the invalid slot after a fill and
+failure in one cycle, probes from level 0, and the tag-drain rule. Each
+removal was caught by an assertion, an invariant, a liveness property or an
+unexpected message, except the tag-drain rule (see below).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Levels 1 to 3 and all other sets. The two-ways-a-set assertion cannot fail
+  in a two-level chain, so the models do not show the set function (design
+  review item R3). The bench covers it with the cold walks of line 0 and line
+  19,715,016 at depth 8.
+* Core and fabric resets, invalidate, disable, range errors and the register
+  side.
+* The response port's back-pressure. Responses are taken at once, and the
+  cycle model answers at L2 instead of L4.
+* In the message model, fetches go out in the reservation step and the
+  engines have no limit on their number. The parent counter appears only as a
+  condition for a hash load.
+* In the cycle model, hashing and the MAC compare are one result event, at
+  most one a cycle, and there is at most one fill a cycle. The reads of the
+  data macros by the hash scheduler and the engines are left out, and so is
+  every data macro conflict other than a fill and an L1 read of one way.
+* Fairness. Liveness is checked as "from every state an answer can be
+  reached", so a stream of hits that keeps L1 busy and starves probes and tag
+  writes is not reported. The bound on that wait is in "Macro sharing".
+* The rule that setup ends only when its tag writes have drained (design
+  review item R4) is needed but not shown at these sizes. With two walks,
+  ``lookup_ready`` keeps too few lookups in L0 to L2 to hold L1 busy for the
+  two cycles that would delay a tag write past the next probe read, and with
+  three walks the state space is too large. The sequential-lines run of
+  ``test=walks`` covers it.
+
+Running the models
+~~~~~~~~~~~~~~~~~~
+
+``make model`` runs both models through ``model/murphi/run.sh``, which
+translates each model, compiles the checker with gcc at ``-O2 -mcx16`` and runs
+it with a limit of 300 s. It uses two checker threads unless
+``MODEL_THREADS`` says otherwise. A run fails when Rumur is missing and cannot
+be installed, when translation or compilation fails, on any error, violated
+property or unreached cover, and on the time limit. The models are not part
+of CI.
 
 Verification
 ------------
@@ -718,11 +966,16 @@ Run                   Checks
                       hit_latency_cycles``)
 ``test=walks``        joins, sequential lines counting fetches, out-of-order
                       fills at every depth, cold walks of line 0 and line
-                      19,715,016 at depth 8
+                      19,715,016 at depth 8, and the directed cases
+                      ``reservation_retry`` and ``tag_valid_eviction``
 ``test=errors``       MAC failures at each level with late fills, repeat lookups
                       of a failed leaf, joiners of a failed walk, range errors
-                      and stale fills with their log entries
-``test=full``         more than 32 outstanding misses with fills held back
+                      and stale fills with their log entries, and the directed
+                      cases ``fill_with_failure``, ``probe_at_failure``,
+                      ``join_at_failure``, ``late_hash_result``,
+                      ``indirect_joiner`` and ``stale_fills``
+``test=full``         more than 32 outstanding misses with fills held back, and
+                      the directed case ``replay_with_full_table``
 ``test=reset_core``   core reset alone in mid-traffic, then an access in the
                       first cycle after it
 ``test=reset_fabric`` fabric reset alone, likewise
@@ -734,3 +987,60 @@ Run                   Checks
 ===================== ==========================================================
 
 Every reset run uses the minimum lengths above and starts from a random state.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed cases below cover the faults that the protocol model found and
+the rules whose removal the models caught. The memory model holds the named fills
+and sweeps their delay, so that one run of a case covers the cycle in
+question. The cases run at depth 8. Lines 0 and 1 lie on leaf 0, and lines
+128, 256 and 384 on leaves 16, 32 and 48. These leaves share set 0 with the
+level-4 node 0 above them.
+
+========================== =============== ================================================
+Case                       Run             Stimulus and expected result
+========================== =============== ================================================
+``fill_with_failure``      ``test=errors`` Line 1 from a cold cache with the level-4 node
+                                           tampered, and the leaf's fill swept over the
+                                           cycles around the level-4 result. One INTEGRITY
+                                           for line 1, no STALE_FILL entry, and a repeat
+                                           lookup of line 1 that fetches leaf 0 again and
+                                           answers INTEGRITY again.
+``probe_at_failure``       ``test=errors`` Lines 1 and 0 with the level-4 node tampered,
+                                           line 0 sent 0 to 30 cycles after line 1. One
+                                           INTEGRITY for each, and no second fetch of leaf
+                                           0 while its draining fetch is out.
+``join_at_failure``        ``test=errors`` As ``probe_at_failure``, with line 0 timed to
+                                           reach L2 in the cycle that line 1's walk fails.
+                                           One INTEGRITY for each.
+``late_hash_result``       ``test=errors`` Line 0 with the level-4 node tampered, and leaf
+                                           0 in an engine when the level-4 node fails.
+                                           The memory model then restores the
+                                           level-4 node, and misses on lines 128, 256 and
+                                           384 need the ways of set 0. Every answer is as
+                                           predicted, and no fetch names leaf 0's old slot
+                                           before its late result has come back.
+``indirect_joiner``        ``test=errors`` Line 128, then line 0, which joins line 128's
+                                           walk at level 2 and owns leaf 0, then line 1,
+                                           which joins leaf 0, with the level-4 node
+                                           tampered. Three INTEGRITY responses, one for
+                                           each line.
+``stale_fills``            ``test=errors`` Fills with the slot tag of an invalid, a landed
+                                           and a verified slot. Each is dropped and logged
+                                           as STALE_FILL, and no response changes.
+``reservation_retry``      ``test=walks``  Lines 128, 256 and 384 with their fills held
+                                           back, so that all four ways of set 0 are
+                                           pending, then misses on lines 0 and 1, then the
+                                           fills released. One fetch of leaf 0, and every
+                                           line answered.
+``tag_valid_eviction``     ``test=walks``  A verified leaf evicted by a new walk in its set
+                                           while lookups of its old lines are sent in every
+                                           cycle. No OK for an old line carries the new
+                                           node's counter.
+``replay_with_full_table`` ``test=full``   More than 32 misses with fills held back, then
+                                           the fills released while new lookups are offered
+                                           in every cycle. Every lookup answered once, and
+                                           ``lookup_ready`` low in every cycle after one in
+                                           which a replay or retry waited for L0.
+========================== =============== ================================================
