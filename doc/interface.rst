@@ -177,6 +177,20 @@ and STATUS.idle rises when the last one has answered. STATUS.idle is 1 when no
 lookup is in the pipeline, no walk is in use, no node is being hashed and no
 fetch is outstanding.
 
+Writes to the read-only registers (ID, STATUS, ERROR_COUNT, ERROR_LINE) are
+ignored and answered OKAY. The DEPTH range check looks at bits [3:0] only.
+Writing CONTROL with both enable and invalidate set invalidates first and
+enables one cycle later, so the cache is never enabled during the invalidate.
+Size and alignment errors are answered by the slave at once, and unmapped
+addresses after the bridge's wait states.
+
+A core register read takes 7 ``clk_fabric`` cycles in the data phase and a
+write 10 at the nominal clocks. Writes wait three fabric cycles before they
+cross, so that a master reset in that time cannot hand over corrupted data.
+After ``rst_core_n`` rises, accesses keep getting ERROR until the bridge has
+re-armed, which takes up to 20 ns at the nominal clocks. A request that was
+in the bridge when the core reset is answered with ERROR and never performed.
+
 Error log
 ---------
 
