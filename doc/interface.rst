@@ -86,6 +86,9 @@ Status Name         Meaning
 0x03   DISABLED     The verifier was disabled when the lookup reached the tag compare. Counter field 0.
 ====== ============ =======================================================================
 
+A lookup that is both out of range and met while disabled is answered
+DISABLED.
+
 Every accepted lookup gets exactly one response, unless ``rst_core_n`` is
 asserted before the response is taken. A lookup that hits a verified leaf,
 with no other traffic, raises ``response_valid`` in the fourth cycle after the
@@ -177,7 +180,7 @@ and STATUS.idle rises when the last one has answered. STATUS.idle is 1 when no
 lookup is in the pipeline, no walk is in use, no node is being hashed and no
 fetch is outstanding.
 
-Writes to the read-only registers (ID, STATUS, ERROR_COUNT, ERROR_LINE) are
+Reserved bits read 0 and are ignored on write. Writes to the read-only registers (ID, STATUS, ERROR_COUNT, ERROR_LINE) are
 ignored and answered OKAY. The DEPTH range check looks at bits [3:0] only.
 Writing CONTROL with both enable and invalidate set invalidates first and
 enables one cycle later, so the cache is never enabled during the invalidate.
