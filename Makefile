@@ -14,7 +14,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/tree_verifier.toml
 PYTHON ?= python3
 
-.PHONY: all synth floorplan place timing ci-flow eqcheck early floorplan-check floorplan-check-selftest pictures clean FORCE
+.PHONY: all synth floorplan place timing ci-flow equivalence early floorplan-check floorplan-check-selftest pictures clean FORCE
 
 all: place
 
@@ -72,7 +72,7 @@ ci-flow: $(BUILD)/5_scan_stitch.done
 
 # Equivalence of the last netlist of that flow with the RTL
 EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
-eqcheck: $(BUILD)/5_scan_stitch.done
+equivalence: $(BUILD)/5_scan_stitch.done
 	$(call eq_prepare,$(EQ_NETLIST))
 	$(eq_run)
 
@@ -105,7 +105,26 @@ pictures: $(BUILD)/6_detail_place.done
 	$(PYTHON) flow/density_map.py $(BUILD)/reports/placement_density.csv runs/img/placement_density.png
 
 # Verification and sign-off
-# The targets model, cases, test and signoff go here.
+.PHONY: model cases test signoff
+
+# Murphi models of the slot protocol, outside CI
+model:
+	model/murphi/run.sh build/model
+
+# Bench inputs from the reference model, and the model's own test
+cases:
+	$(PYTHON) model/test_tree_model.py
+	$(PYTHON) model/make_cases.py
+
+# The test command: lock, design and the bench's runs on the RTL
+test:
+	$(PYTHON) model/test_tree_model.py
+	$(PYTHON) model/make_cases.py --check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/test
+
+# Every level from a clean checkout to GDS, then the whole sign-off
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD)
