@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 
-NUM_ENGINES ?= 4
+NUM_ENGINES ?= 3
 BUILD ?= build/tree_verifier
 RTL := $(sort $(wildcard rtl/*.v))
 SETTINGS := flow/settings.tcl
@@ -61,6 +61,52 @@ synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/2_pdn.done
 place: $(BUILD)/6_detail_place.done
 timing: $(BUILD)/timing.done $(BUILD)/timing_shift.done
+
+# Clock tree, routing, ECO and the final database
+# These stages read both corners, so their hash takes in flow/corners.tcl too.
+CORNERS := flow/corners.tcl
+
+# route_stage NAME,SCRIPT,PREVIOUS[,VARIABLES]: a stage of the layout from the
+# clock tree on
+define route_stage
+$(BUILD)/$(1).hash: $(BUILD)/$(3).hash FORCE
+	$$(call input_hash,$$@,$(1) $(4),$(BUILD)/$(3).hash $(2) $(SETTINGS) $(CORNERS) $(SDC))
+
+$(BUILD)/$(1).done: $(BUILD)/$(1).hash $(BUILD)/$(3).done
+	$$(call layout,NETLIST=$(abspath $(BUILD)/synth/synth.v) $(4),$(2),$(BUILD)/$(1).log)
+	touch $$@
+endef
+
+$(eval $(call route_stage,7_cts,flow/cts.tcl,6_detail_place,CTS_ARGS="$(CTS_ARGS)"))
+$(eval $(call route_stage,8_global_route,flow/global_route.tcl,7_cts))
+$(eval $(call route_stage,9_detail_route,flow/detail_route.tcl,8_global_route))
+$(eval $(call route_stage,10_eco,flow/eco.tcl,9_detail_route))
+$(eval $(call route_stage,final,flow/finish.tcl,10_eco))
+
+# GDS
+# The fakeram and fakeregfile macros ship without GDS and keep their LEF
+# abstract. Every other cell must find its drawing, or the merge fails.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeram7_64x28.lef fakeregfile_32x46.lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fake.*
+
+$(BUILD)/gds.hash: $(BUILD)/final.hash FORCE
+	$(call input_hash,$@,gds $(GDS_ALLOW_EMPTY),$(BUILD)/final.hash flow/gds.py)
+
+$(BUILD)/final.gds: $(BUILD)/gds.hash $(BUILD)/final.done
+	$(PYTHON) flow/gds.py --def $(BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(BUILD)/gds.log 2>&1
+
+.PHONY: cts route eco final gds
+cts: $(BUILD)/7_cts.done
+route: $(BUILD)/9_detail_route.done
+eco: $(BUILD)/10_eco.done
+final: $(BUILD)/final.done
+gds: $(BUILD)/final.gds
 
 # Checks of the flow through global placement
 # The stage check fails on a constraint that matches nothing, an

@@ -6,6 +6,10 @@ export PLATFORM_DIR
 
 TOOL_THREADS := 8
 
+# Options of the router's own tree builder: bound the skew, the reserve for
+# routing included, and the clock slew at the register pins (ps).
+CTS_ARGS := -max_skew 50 -max_slew 60
+
 # synthesize OUT_DIR: the netlist OUT_DIR/synth.v and its reports
 synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(NUM_ENGINES) constraints/func.sdc $(RTL) > $(1)/synth.log 2>&1
 
