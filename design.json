@@ -57,7 +57,7 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +engines=3",
       "+test=hits",
       "+test=walks",
       "+test=errors",
