@@ -5,7 +5,8 @@ Before any design work the plan was reviewed against the requirements by
 working concrete cases through it and recomputing its budgets. Every finding
 was accepted, and its fix is part of the specification. Rows R1 to R12 come
 from that review. A second review of the cache and walk rules added rows S1
-to S6.
+to S6. Where the RTL meets a finding by other means than the plan, the fix
+column describes the RTL.
 
 Runs marked "not run yet" do not exist at the time of writing. Bench runs are
 named by their plusargs, and the Murphi models are in ``model/murphi/``.
@@ -28,8 +29,8 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - The stage count is decided in the trial netlist from placed SS timing
        with scan flops, before RTL freeze. The adder carries use SLVT, and the
        engine regions are sized for the four-stage case.
-     - Placed-timing run of the trial netlist in ``runs/``, with the engine's
-       worst path in its record
+     - First placement run record (run 02), where the two-stage round met the
+       period after two rounds of setup repair, with the engine's worst path
    * - R2
      - The IR plan added 4 mW to every macro on top of the 3.09 mW that the
        fakeram Liberty already gives, about 123 mW or 3.2 W/mm2 in all. With
@@ -55,8 +56,10 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        at level 0 again and fetches the leaf a second time. The node where a
        walk stops can also be evicted before allocation.
      - high
-     - Walk setup is serialized, probes start at level 0, setup ends when its
-       tag writes have drained, and the stop node is pinned.
+     - Every lookup that does not hit becomes a walk. Walk setup is
+       serialized, probes start at level 0, setup ends when its tag writes
+       have drained, and the stop node is pinned, in the cycle after the probe
+       decides and only if it is still live then.
      - ``test=walks`` (eight lines a leaf back to back, counting fetches, and
        ``reservation_retry``). ``lookup_pipeline.m`` catches probes that do
        not start at level 0, but does not show the tag-drain rule at its
@@ -77,8 +80,9 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        joins a walk that no longer exists and never answers, and 32 of them
        block the lookup port.
      - high
-     - A fifth slot state, draining. Lookups and probes wait on it, allocation
-       skips it, and its fill returns it to invalid.
+     - A fifth slot state, draining. A probe that meets it sends its walk to
+       wait on that set, allocation skips it, and its fill returns it to
+       invalid. Lookups never join at L2, so they meet it only in setup.
      - ``test=errors`` (MAC failure with late fills and a repeat lookup of the
        failed leaf, ``fill_with_failure``, ``probe_at_failure``,
        ``join_at_failure``), ``slot_messages.m``, ``lookup_pipeline.m``
@@ -87,9 +91,11 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        no replay can enter and no entry is ever freed, or is dropped after it
        was accepted.
      - medium
-     - An entry is held from acceptance, ``lookup_ready`` is high only while
-       free entries outnumber lookups in L0 to L2, and a hit releases its
-       entry at L2.
+     - ``lookup_ready`` is high only while free entries outnumber the lookups
+       in L0 to L2 and the one that a raised ``lookup_ready`` can still
+       admit, so every lookup that does not hit finds an entry at the end of
+       L2. A replay already holds its entry, and lookups wait while one is
+       requested.
      - ``test=full`` (``replay_with_full_table``), ``lookup_pipeline.m``
        (``lookup_ready``)
    * - R8
@@ -126,12 +132,14 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        output at FF would add 4,700 to 11,800 delay cells on 2,360 macro
        inputs, and ``node_cache`` was underestimated.
      - medium
-     - The target counts placed cells. The engine count is chosen from the
-       first synthesis and the growth seen at the first placement. The macro
-       clock pins are about 50 ps early, and ``node_cache`` is re-estimated
-       at 9,000 cells.
-     - Cell report of the first synthesis and placement, and the hold report
-       at FF (not run yet)
+     - The target counts placed cells. The engine count was chosen from the
+       placed counts at three, four and five engines (77,336, 81,268 and
+       87,734), so ``NUM_ENGINES`` is 3. The macro clock pins are about 50 ps
+       early. Synthesis gave ``node_cache`` 17,072 cells and ``walk_table``
+       22,418, against 9,000 and 5,000 planned.
+     - Run records of the first synthesis (run 01), the first placement
+       (run 02), the engine count (run 03), and the macro clock taps and hold
+       repair (run 06)
    * - R12
      - Macro rows starting at x = 12 um ended at 189 um and left a 36 um
        column for four engines, 60% dense at synthesis and 86% for the
@@ -140,15 +148,16 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - The rows are flush with the west edge. The engines take the east 48 um
        column and the east 30 um of the band, about 10,700 um2, at no more
        than 45% at synthesis.
-     - Density map and layout picture of the first placement (not run yet)
+     - Density map and layout picture of the first placement (run 02)
    * - S1
      - A lookup of verified leaf X in set 5 way 2, in the cycle that a fill
        writes set 9 way 2, hits in way 2 and selects a data macro output that
        was never read for X.
      - high
-     - A lookup whose tag hits a way whose data macro did not read its set in
-       that cycle is retried through the replay path and still answers with
-       the right counter.
+     - Data macro grants travel with the lookup. A tag hit in a way whose data
+       macro did not read the lookup's set is not a hit, so the lookup becomes
+       a walk, whose setup pins the verified leaf, and it answers with the
+       right counter through a replay.
      - ``test=workload`` (lookups against fills in the power-virus phase),
        ``test=random``
    * - S2
@@ -171,17 +180,19 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - A joiner resolves first after a MAC failure and releases the failed
        slot, so the owner of the failed node never answers.
      - high
-     - Every walk whose chain contains the failed slot, owner and direct or
-       indirect joiners, is marked to answer INTEGRITY before any slot is
-       released.
+     - Every walk keeps its pins until it has answered. The failure reaches
+       each walk whose chain contains the failed slot, owner and direct or
+       indirect joiners, through resolution events sent one slot a cycle, and
+       only the owner logs it.
      - ``test=errors`` (owner whose node fails while a joiner resolves
        first), ``slot_messages.m``
    * - S5
      - Walks that pinned verified ancestors while probing wait for slots in a
        full set that only their own pins keep full, and deadlock.
      - high
-     - A walk whose reservation fails releases the pin or join that it took
-       while probing and probes again from level 0 on retry.
+     - Pins and joins are taken only after every level has a free way, and a
+       setup that stops short holds nothing. Its walk waits on the set that
+       stopped it and probes again from level 0.
      - ``test=full``, ``slot_messages.m`` (deadlock)
    * - S6
      - Two channels share a tree key, and a node copied from one channel's

@@ -13,7 +13,7 @@ Parameters
 =============== ======= ==========================================================
 Parameter       Default Meaning
 =============== ======= ==========================================================
-``NUM_ENGINES`` 4       Number of hash engines, 3 to 5. The walk rate scales with it.
+``NUM_ENGINES`` 3       Number of hash engines, 3 to 5. The walk rate scales with it.
 =============== ======= ==========================================================
 
 Ports

@@ -13,7 +13,7 @@ only once the counter's path up to the on-chip root has been authenticated.
 
 The counters form an integrity tree that lives in DRAM. We fetch its nodes
 north, receive them on the west edge, keep them in a 16 KB node cache, hash
-them with four ChaCha-based engines and compare each result with the MAC that
+them with three ChaCha-based engines and compare each result with the MAC that
 the node carries. A node that has passed stays in the cache as verified, so
 most lookups hit.
 
@@ -27,18 +27,20 @@ How a lookup is served
 
 A lookup carries a line index and an 8-bit walk tag. It is captured on the
 west edge, reads the tag macros of the leaf's set and the data macros that
-hold its counter, and in the next cycle compares the tags and selects the
-counter. If the leaf is cached and verified, the counter goes east two cycles
-later.
+hold its counter, and in the next cycle is compared with the tags and the slot
+flops of that set. If the leaf is cached and verified, the counter is
+selected and leaves through the east response register one cycle later.
 
-On a miss the lookup becomes a walk. The walk looks for the lowest ancestor
-that is already verified, reserves a cache slot for each node below it, and
-sends one fetch north for each of them, all at once. Nodes come back on the
-fill port in any order. Each node is hashed as soon as its parent counter is
-known, and nodes are marked verified from the top down. When all nodes on the
-path have passed, the walk re-enters the lookup pipeline as a replay, which
-now hits and leaves through the same select and response registers as any
-other hit. If a node fails, the walk answers INTEGRITY instead.
+Every other lookup that is in range and meets the verifier enabled becomes a
+walk. The walk probes its path for the lowest node that is already verified
+or already in flight, reserves a cache slot for each node below it, one a
+cycle, and sends a fetch north for each of them.
+Nodes come back on the fill port in any order. Each node is hashed as soon as
+its parent counter is known. When every node on the path has a result, the
+walk marks its nodes verified from the top down and re-enters the lookup
+pipeline as a replay. A good replay hits and leaves through the same select
+and response registers as any other hit. If a node failed, the replay carries
+INTEGRITY instead.
 
 Tree and nodes
 --------------
@@ -142,105 +144,122 @@ its bits [511:448] hold that value.
 Units
 -----
 
-The cell counts are rough estimates for synthesis, used in the sizing below.
+The cell counts are from synthesis of the complete RTL at four engines, with
+the plan's estimates beside them. The estimates were low, as explained under
+"Cells and area".
 
-===================== =================================================================== ========
-Unit                  Job                                                                 Cells
-===================== =================================================================== ========
-``lookup_pipeline``   L0 capture, L1 macro and slot state read, L2 tag compare and          2,500
-                      counter select, L3 transit, L4 response register
-``node_cache``        8 data macros, 4 tag macros, slot state in flops for the 256          9,000
-                      slots, per-macro arbitration, set mapping
-``walk_table``        32 walks with probes, joins, all-or-nothing allocation, fetch         5,000
-                      issue, resolution and replay
-``hash_scheduler``    picks a landed node whose parent counter is known, reads the          2,000
-                      node and the parent counter, loads a free engine slot
-``hash_engine``       ``NUM_ENGINES`` copies (planned 4), each a two-stage round            7,500
-                      datapath with two interleaved slots and the MAC compare               each
-``response_output``   merges hits, replays and errors into the east register slice         500
-``control_registers`` key, root counters, tree base, depth, channel, enable,                2,500
+===================== ============================================================ ======== ===========
+Unit                  Job                                                          Planned  Synthesized
+===================== ============================================================ ======== ===========
+``lookup_pipeline``   L0 capture, L1 macro read, L2 tag compare, decision and      2,500    1,708
+                      counter select, admission and replay entry
+``node_cache``        8 data macros, 4 tag macros, slot state in flops for the     9,000    17,072
+                      256 slots, per-macro arbitration, fill check, pin port
+``walk_table``        32 walks with setup, reservation and fetch issue, the hash   5,000    22,418
+                      candidate, resolution, replay and release
+``hash_scheduler``    reads the candidate node and its parent counter into two     2,000    5,274
+                      staging registers, loads a free engine slot, takes results
+``hash_engine``       ``NUM_ENGINES`` copies (3), each a two-stage round datapath  30,000   21,530
+                      with two interleaved slots, the MAC compare and a result     for four for four
+                      queue
+``response_output``   east response register and its queue, error event arbiter    500      1,210
+``control_registers`` key, root counters, tree base, depth, channel, enable,       2,500    1,934
                       invalidate and the error log, in the core domain
-``ahb_slave``,        AHB-Lite decode on ``clk_fabric`` and the four-phase handshake          600
-``register_bridge``   into the core domain
-wrappers              ``data_ram``, ``tag_ram``, ``walk_ram``, ``clock_gate``,
+``ahb_slave``,        AHB-Lite decode on ``clk_fabric`` and the four-phase         600      504
+``register_bridge``   handshake into the core domain
+top level             logic kept in ``tree_verifier``                                       2,997
+wrappers              ``data_ram``, ``tag_ram``, ``walk_ram``, ``clock_gate``,              117
                       ``synchronizer``, ``reset_synchronizer``
-===================== =================================================================== ========
+total                                                                              52,000   74,784
+===================== ============================================================ ======== ===========
 
 Lookup pipeline
 ---------------
 
-The pipeline has five stages, and a hit spends one cycle in each.
+The pipeline has three stages in front of the east response register, and a
+hit spends one cycle in each.
 
 ===== =====================================================================
 Stage Work
 ===== =====================================================================
-L0    The lookup is captured from the west pins and takes a walk-table entry.
+L0    The lookup register at the west edge captures the lookup from the
+      pins.
 L1    The four tag macros of the leaf's set are read, and so are the data
-      macros of the row that holds its counter, the south row for counters
-      0 to 3 and the north row for 5 to 7. Counter 4 straddles bit 256 and
-      reads both rows. The slot flops of the set are read too.
-L2    Tag compare, slot state decision and counter select, in exactly one
-      cycle after the registered macro outputs.
-L3    Transit towards the east edge. This stage exists for the floorplan.
-L4    The response register at the east edge, which drives ``response_*``.
+      macros of the half that holds its counter, the south half for counters
+      0 to 3 and the north half for 5 to 7. Counter 4 straddles bit 256 and
+      reads both halves. Replays from the walk table enter here.
+L2    Tag compare against the slot flops of the set, decision and counter
+      select, in one cycle after the registered macro outputs. The result is
+      held in the L2 register.
+L3    The response register at the east edge, which drives ``response_*``,
+      with a 4-entry queue behind it.
 ===== =====================================================================
 
 A hit therefore raises ``response_valid`` four cycles after acceptance, one
-cycle inside the limit of five. Replays and retries enter at L0 and pass L1
-to L4 in the same way.
+cycle inside the limit of five.
 
-At L2 a lookup is decided as follows:
+At L2 a way hits when its tag-valid bit is set, its state is verified, its
+tag matches and every data macro that the counter needs was read for this
+lookup in L1. The state and tag-valid bits come from the slot flops in the L2
+cycle, and the tags and counters from the macros read in L1. A lookup is then
+decided in this order:
 
-* a verified leaf is a hit, and the lookup releases its walk-table entry,
-* a pending or landed leaf makes the lookup join the walk that owns it,
-* a draining leaf makes the lookup keep its entry and enter L0 again as a
-  retry,
-* a replay of a resolved walk hits,
-* a miss (no matching tag, or a match on a slot whose tag-valid bit is clear)
-  turns the entry into a walk that waits for setup,
-* an out-of-range line answers RANGE, and while CONTROL.enable is 0 a
-  new lookup answers DISABLED and starts no walk.
+* while CONTROL.enable is 0 it answers DISABLED, even when it is out of
+  range, and starts no walk,
+* an out-of-range line answers RANGE and is logged,
+* a hit answers OK with the selected counter,
+* every other lookup takes a walk-table entry at the end of L2 and becomes a
+  walk.
 
-The join is decided on the slot state after this cycle's walk resolution,
-not on the state read in L1. A way that a failure turns draining in the L2
-cycle makes the lookup a retry, and one that it turns invalid makes it a
-miss. Without this bypass a lookup can join a slot in the cycle that the
-slot's walk fails. The failure is decided from the flops at the start of
-that cycle and does not see the new join, so the lookup is never answered.
-The failure's doomed-slot vector (see "Resolution and replay") therefore
-reaches the L2 join logic in the same cycle. It does not touch the counter
-select, so the L2 path does not get longer. A hit needs no bypass, because
-its counter was read in L1 together with its tag while the slot was
-verified, and it is correct even if the way is evicted in the L2 cycle.
+The pipeline never joins a walk and never retries a lookup on its own. A tag
+miss, a leaf that is pending, landed or draining, and a hit on a data macro
+that was not read all look alike at L2, and walk setup tells them apart when
+it probes (see "Setup"). Because the only state that L2 acts on is verified,
+a failure in the L2 cycle cannot leave a lookup without an answer. A hit is
+correct even if its way is reserved for another node in the L2 cycle, because
+its counter was read in L1 together with its tag while the slot was verified.
+A reservation in the L1 cycle clears the tag-valid bit before L2 reads it.
 
-An accepted lookup holds its walk-table entry from L0. A lookup accepted on
-``lookup_ready`` always takes L0, and a replay or retry takes L0 in a cycle
-with no accepted lookup. ``lookup_ready`` is a register. It is low while a
-replay or retry waits for L0, so that the waiting walk gets the next cycle,
-and otherwise high only while free walk-table entries outnumber the new
-lookups in L0 to L2. Replays and retries are not counted, because they
-already hold their entries. A miss therefore always finds an entry, and a
-replay does not wait for one.
+Replays come from the walk table and enter L1 in cycles in which L0 is
+empty. An OK replay reads the macros like a lookup. If it hits, it answers OK
+and its walk is released. If it misses, which happens only when another
+access took its data macro, the walk asks for another replay. An INTEGRITY
+replay reads no macro and answers INTEGRITY, with a log entry only for the
+walk that owns the failed node.
+
+``lookup_ready`` is a register. It is high only when all of these hold:
+
+* free walk-table entries outnumber the lookups in flight, which are those in
+  L0, L1 and L2 and the one that a raised ``lookup_ready`` can still admit,
+* the response queue and the log queue have room for every item in flight,
+  replays included,
+* no replay is requested, and none was granted in the last cycle,
+* walk setup was not refused a tag macro in the last cycle (see "Macro
+  sharing").
+
+A replay is granted at most every third cycle and reaches L1 two cycles after
+its grant, when L0 is known to be empty. A lookup that misses therefore always
+finds a free entry, a replay never waits for one, and no answer is pushed
+into a full response queue.
 
 Macro sharing
 ~~~~~~~~~~~~~
 
-Because the data macros are also used by fills, engine loads and parent
-counter reads, a lookup does not always get all the ways that it wants. A
-lookup may share a cycle with such an access and skip the macro that the
-access uses.
-If its tag compare then hits in a way whose data macro did not read the
-lookup's set in that cycle, the lookup must not take that macro's output.
-It is retried instead, through the replay path, and still answers with the
-right counter. For example, a lookup of a verified leaf in set 5 way 2, in the
-cycle that a fill writes set 9 way 2, sees a tag hit in way 2, but the way 2
-data macro holds whatever it last read. The lookup goes round again.
+Each data macro serves one access a cycle. The fill write goes first, then
+the hash scheduler's node and parent reads, and then the lookup or replay in
+L1. A lookup is granted each macro that it wants separately, and the grants
+travel with it to L2, where a tag match in a way whose data macro was taken
+does not count as a hit. For example, a lookup of a verified leaf in set 5
+way 2, in the cycle that a fill writes set 9 way 2, sees a tag match in way
+2, but the way 2 data macro has not read set 5. The lookup becomes a walk,
+whose setup finds the leaf verified and pins it, and it answers with the
+right counter through an OK replay a few cycles later.
 
-The tag macros serve the lookup in L1 first. Probe reads and the tag writes
-of walk setup use the cycles without a lookup in L1. A stream of hits can
-keep L1 busy in every cycle, so the wait of setup must be bounded, for
-example by holding ``lookup_ready`` low for one cycle once setup has waited
-a set number of cycles for the tag macros.
+The tag macros serve L1 first, then probes, then the tag writes of walk
+setup. A stream of hits can keep L1 busy in every cycle, so the wait of setup
+is bounded. After each cycle in which setup was refused a tag macro,
+``lookup_ready`` drops for one cycle, which leaves a cycle with no lookup in
+L1 shortly afterwards.
 
 Cache slots
 -----------
@@ -252,9 +271,9 @@ flops, where the control logic can read and write it in one cycle.
 
 The set of a level-L node with index I is {L[1:0], I[3:0]} and its tag is
 {L[2], I[23:4]} (21 of the tag macro's 28 bits, the rest written 0). Only
-levels L and L+4 can share a set, so a walk needs at most two ways of
-any set. All-or-nothing allocation can therefore always be met once other
-walks have released their pins. A fetch carries the slot tag {set, way}.
+levels L and L+4 can share a set, so a walk needs at most two ways of any
+set. All-or-nothing allocation can therefore always be met once other walks
+have released their pins. A fetch carries the slot tag {set, way}.
 
 ==========  =================================================================
 State       Meaning
@@ -262,7 +281,7 @@ State       Meaning
 invalid     free, holds no node
 pending     reserved by a walk, fetch issued, waiting for the fill
 landed      filled, not yet verified
-verified    MAC matched and the parent is verified
+verified    MAC matched and every node above it verified
 draining    the fetch is still out for a walk that has failed
 ==========  =================================================================
 
@@ -270,132 +289,158 @@ Besides its state, each slot holds:
 
 * a tag-valid bit, cleared when the slot is reserved and set when its tag
   write has been done,
-* a MAC-ok and a MAC-failed flag, one of which the engine result sets,
-* a pin count of the walks that refer to it,
-* its owning walk, its level and the way of its parent,
-* a hash-busy flag, set when an engine loads the slot's node and cleared
-  when the engine's result comes back.
+* a hash-busy flag, set when the node is sent to an engine and cleared when
+  the engine's result is taken,
+* a 6-bit pin count of the walks that refer to it,
+* its owning walk and its level.
+
+Slots keep no MAC result and no parent way. The owning walk keeps the MAC
+result of each of its nodes in its own flops, and the parent of a node
+follows from the walk's line index and the ways recorded for its levels.
 
 Lookups and probes ignore a tag match while the slot's tag-valid bit is clear.
 Until the tag write lands, the tag macro still holds the tag of the node that
-the slot held before, and a lookup of that old node would otherwise join the
-new walk. A probe reads the tag and the tag-valid bit of each way in the same
-cycle.
+the slot held before, and a lookup of that old node would otherwise hit or
+stop at the wrong slot.
 
 A slot can be allocated when its pin count is 0, its hash-busy flag is clear
 and it is invalid or verified. Invalid slots of the set are taken before a
 verified one is evicted. Pending, landed and draining slots are never taken.
-The hash scheduler takes a node's identity from the owning walk's line index
-and the slot's level, which also gives it the parent's set and counter index.
 
-In one cycle a slot's pin count can take an L2 join, a probe's pin or join,
-a reservation and the releases of walks that answer. The count adds all of
-them.
+A reservation sets the pin count to 1, for the owning walk. Every other change
+goes through one pin port, which takes one update a cycle: an increment when
+setup pins its stop, or a decrement when a walk releases a reference. The
+port registers the request and the cache applies it in the next cycle, where
+an increment is taken only if the slot is still live, that is, tag-valid and
+pending, landed or verified.
 
 Walks
 -----
 
-A walk belongs to one walk-table entry. The walk table macro holds the static
-fields (walk tag and the 27-bit line index) and flops hold everything that
-changes.
+Every lookup that becomes a walk takes a walk-table entry at the end of L2.
+Entries are allocated in turn after the last one allocated, so a search that
+starts just after that entry meets the walks oldest first. The walk table
+macro holds the static fields (walk tag and the 27-bit line index), written
+at allocation and read for replays. Flops hold everything that changes: the
+walk's phase, line bits [26:3], the way chosen for each of its own levels,
+its stop slot with a copy of that slot's state (landed, verified, failed),
+and four bits for each own level (landed, sent to an engine, result in, MAC
+matched).
 
 Setup
 ~~~~~
 
-Setup handles one walk at a time. The walk probes its path from level 0
-upward, one tag read a cycle, and stops at the first of these:
+Setup handles one walk at a time, taken round robin from the queued walks
+that are not waiting. Its probes go out one a cycle from level 0 upward,
+each reading the tags of one set. A probe decides in the cycle after its tag
+read, on the tags that it read and on the slot flops of the deciding cycle.
+Probes are issued without waiting for the decision, and those beyond the stop
+are dropped. For levels 4 to 7, the way already chosen for level L-4 in the
+same set is left out of both the match and the choice of a free way. Each
+probe finds one of these:
 
-* a verified node, which it pins, because its counter is the parent counter
-  of the level below,
-* a pending or landed node, which it joins, taking that node's outcome as its
-  own from that level up,
-* the root, once level D-1 has been probed without a stop, because the top
-  node's parent counter is a root register.
+* a match (tag-valid, not invalid) on a draining slot, which sends the walk
+  back to the queue to wait on that set,
+* a match on a pending, landed or verified slot, which is the stop,
+* no match and an allocatable way, which makes the level one of the walk's
+  own levels with that way, and at level D-1 makes the root the stop,
+* no match and no allocatable way, which sends the walk back to wait on that
+  set.
 
-A probe decides in the cycle after its tag read, on the slot state after
-that cycle's walk resolution, as a lookup does at L2. A match on a way that
-has turned invalid counts as no match, and one on a way that has turned
-draining as a draining node. A probe that went by the state it read could
-join a slot that a failure had just turned draining, and no result would
-ever come for it.
+The stop is pinned through the pin port one cycle after the decision, and the
+cache checks the slot again in that cycle. If a failure has just made the
+slot draining or invalid, the pin is not taken, and the walk goes back to the
+queue without waiting and probes again from level 0. With the pin the walk
+copies the stop's state, and from then on it follows the stop's fill and
+resolution events. A stop that is pending or landed means that the walk has
+joined the walk that owns it and takes that node's outcome as its own from
+that level up.
 
-The walk then reserves a slot for each node below the stop, in the slot
-flops and in a single cycle, or reserves none. If any set has no allocatable
-slot, or a probe has found a draining node, the walk releases the pin or
-join that it took and goes back to the setup queue holding nothing. Its next
-setup probes again from level 0. No walk holds slots while it waits for
-more, and walks waiting for slots cannot deadlock on ancestors that they
-pinned themselves.
+Reservation starts only once every own level has a free way and the stop
+holds its pin, so it cannot fail part way. The slots are reserved one a
+cycle from level 0 upward. Each reservation makes its slot pending with a
+pin count of 1, clears its tag-valid bit, records the owner and level, and
+queues the fetch. The tag write goes in the same cycle when the tag macro is
+free, or later otherwise, and setup ends when the last tag write is done. The
+next walk's probes therefore see every tag of this one, and a second miss on
+the same nodes stops at them instead of fetching again. Without contention
+for the tag macros, setup of a full-depth walk takes 17 cycles (8 probes, one
+decision and 8 reservations).
 
-After a successful reservation the tag writes drain, one a tag macro each
-cycle, and setup ends when they are all done. The next walk's probes therefore
-see them. A second miss on the same nodes, even one that passed L2 before the
-first walk was set up, joins instead of fetching again. Setup takes at most
-18 cycles for a full-depth walk, which is less than the 26 cycles a walk that
-the engines allow.
+A walk that goes back to the queue holds no pin and no slot, so walks waiting
+for slots cannot deadlock on ancestors that they pinned themselves. A waiting
+walk wakes when a slot of its set may have been freed, by a pin release, a
+discarded engine result or a fill that ends a draining slot, and its next
+setup probes again from level 0.
 
 Fetch, fill and hashing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The fetches of a walk go north on consecutive cycles, each with its slot tag.
-Fills land in any order. A fill whose tag names a pending slot writes both
-data macros of its way and moves the slot to landed. A fill for a draining
-slot is dropped and returns the slot to invalid. A fill for an invalid,
-landed or verified slot is dropped and logged as STALE_FILL. A stale fill
-for a pending or draining slot cannot be told apart from the real one, and
-only the memory side's discard of its fetches at a core reset (see "Resets")
-keeps such fills out.
+Fetches go north in the order of their reservations, each with its slot tag,
+through a 3-entry queue behind the fetch register. Reservation pauses while
+the queue is full. Fills land in any order, and ``fill_ready`` is low only
+during reset, because the fill write has the first claim on its data macros.
+A fill is checked against its slot in the cycle after it is taken. A fill
+whose tag names a pending slot writes both data macros of its way, moves the
+slot to landed and tells the owning walk. A fill for a draining slot is
+dropped and returns the slot to invalid. A fill for an invalid, landed or
+verified slot is dropped and logged as STALE_FILL. A stale fill for a pending
+or draining slot cannot be told apart from the real one, and only the memory
+side's discard of its fetches at a core reset (see "Resets") keeps such fills
+out.
 
-A landed node is ready to hash once its parent counter is available, that is
-when the parent is landed or verified, or is the root. The hash scheduler
-reads the node and the parent counter and loads an engine slot in the same
-cycle that the slot frees, because the engines have no slack at the target
-rate. A matching result sets MAC-ok. A node becomes verified when it has
-MAC-ok and its parent is verified. Verification therefore runs from the top
-down.
+A node is ready to hash once its walk has finished setup, the node has landed
+and its parent counter is known, that is, when its parent is an own level that
+has landed, a stop that has landed or is verified, or the root. Nodes below a
+known failure are not sent. The walk table offers the hash scheduler one
+candidate at a time through two registers, taken from the oldest walk with a
+ready node, top level first. The slot's hash-busy flag is set from the second
+register, and a walk cannot be resolved while one of its nodes is between the
+two. The scheduler reads the node and its parent counter into two staging
+registers and loads the front one into the first engine with a free slot, so
+that a slot is loaded in the cycle that it frees.
 
-A slot whose node is in an engine keeps its hash-busy flag, and so cannot be
-allocated, even after a failure has made it invalid. A result that finds its
-slot invalid is discarded. A late match therefore cannot mark a node that has
-since been placed in the same slot. A result for a pending, verified or
-draining slot cannot occur.
+Results are taken from the engines round robin into a 2-entry queue. The
+cache takes one in a cycle without a fill, because fills and results share
+one slot read. A result for a landed slot goes to its owning walk as that
+level's MAC result. A result for a slot that is no longer landed belongs to a
+failed walk, and it only clears the hash-busy flag. Because a busy slot cannot
+be allocated, a late match can never mark a node that has since been placed in
+the same slot. A node becomes verified only when its walk is resolved.
 
 Resolution and replay
 ~~~~~~~~~~~~~~~~~~~~~
 
-A walk refers to the slots that it owns, joined or pinned. It resolves when
-each of them has a result, that is, when the slot is verified, has failed its
-MAC, or lies below a failed slot through the parent ways. The chain of a
-joined walk is reached through those parent ways, so a joiner sees the
-outcome of the nodes above its join.
+A walk can be resolved once its stop has a result (verified or failed, or
+the stop is the root) and, from its top own level down, every level has
+passed until the first one that failed. If all have passed, the walk is
+good. If an own level failed, the levels above it are good and that level and
+those below it fail, and this walk logs the failure. If the stop failed,
+every own level fails and the walk logs nothing, because the walk that owns
+the failed node logs it.
 
-If all nodes passed, the walk re-enters the lookup pipeline as a replay. Its
-leaf is verified and pinned, and the replay hits and sends the counter east
-through L2 to L4. The walk then releases its pins and its entry. Every OK
-answer comes from such a replay, while INTEGRITY answers go from the walk
-table to the response output directly.
+One sequencer handles resolution and release, for one walk at a time and one
+slot a cycle, and takes a release before a resolution. Resolution sends the
+walk's own slots to the cache from the top level down. Good slots become
+verified, failed landed slots invalid and failed pending slots draining. A
+failed pending slot whose fill lands in the same cycle becomes invalid,
+because as draining it would wait for a fill that has already come, and as
+landed it would have no walk. Each event is passed a cycle later to every
+walk whose stop is that slot, so a joined walk sees its stop turn verified or
+failed. A failure thus reaches indirect joiners too, because a walk whose stop
+failed fails each of its own levels in turn when it is resolved.
 
-If a MAC check failed, the nodes above the highest failure are verified. The
-walk that owns the slot of the highest failure runs the failure. A walk that
-joined at or below that slot waits for the owner, so exactly one walk starts
-each failure. The failure dooms the failed slot and every pending or landed
-slot whose parent ways lead to it, and these form its doomed-slot vector of
-one bit a slot. Doomed slots that are landed become invalid, and pending ones
-become draining. A doomed slot whose fill lands in the same cycle becomes
-invalid, because as draining it would wait for a fill that has already come,
-and as landed it would have no owning walk.
+A joined walk whose stop fails while the walk is still in setup finishes its
+reservations and fetches before it is resolved. Its answer is still INTEGRITY,
+and the fetches are wasted and drain.
 
-Every walk that refers to a doomed slot answers INTEGRITY. That is the owner,
-walks that joined directly or through another walk, and a walk still in setup
-with a join on a doomed slot, which leaves setup. All of them are marked in
-the cycle of the failure, and each keeps its pins until it has answered, so
-no doomed slot can be allocated before the last of them has answered.
-Otherwise a joiner that answered first could free a slot and leave the owner
-without an answer. A walk on another branch that only joined or pinned an
-ancestor of the failed slot is not affected. The failure is logged once, not
-once for each walk that answers INTEGRITY.
-
-Slots stay pinned while any walk refers to them.
+After resolution the walk asks for a replay, OK or INTEGRITY (see "Lookup
+pipeline"), lowest entry first. Once its answer has left L2, the sequencer
+releases the stop's pin and then the pins of its own levels from the top,
+one a cycle, and frees the entry. Every walk keeps its pins until it has
+answered, so no failed slot can be allocated before every walk that refers to
+it has answered INTEGRITY. A walk on another branch that only joined or pinned
+an ancestor of the failed slot is not affected.
 
 Hash engine
 -----------
@@ -412,8 +457,14 @@ A node takes 13 passes of two cycles: the load with the key whitening, then
 whitening, the tweak and the MAC compare are kept out of the add chain. Each
 slot thus finishes a node every 26 cycles and each engine retires one MAC per
 13 cycles. An engine holds 2 x 512 state bits and about 140 bits of context a
-slot (stored MAC, parent counter, cache slot, pass count). A result that is
-not taken holds its slot.
+slot (stored MAC, parent counter, cache slot, pass count).
+
+Results wait in a 3-entry queue in each engine. A slot is loaded only while
+the queue has an entry free for its result, so the compare never waits and a
+slot can be reloaded in the cycle that its previous result leaves.
+``load_ready`` is a register. A node loaded in cycle t raises
+``result_valid`` in cycle t + 26, and results leave in the order of their
+loads.
 
 Clocks
 ------
@@ -439,7 +490,8 @@ data registers are held steady while the other side reads them.
 
 Clock gates sit behind the ``clock_gate`` wrapper, which holds an ASAP7
 integrated clock gate with its test enable on ``scan_en``. They gate the engine
-slots and the fill and lookup data registers. A register behind a clock gate
+slots, the fill and lookup data registers and the hash scheduler's staging
+registers. A register behind a clock gate
 only sees a synchronous reset on an edge, so the enable of every gate that
 feeds a register with a reset must be forced on while that reset is asserted.
 
@@ -564,15 +616,41 @@ Sizes and margins
 Cells and area
 ~~~~~~~~~~~~~~
 
-The unit estimates add up to about 52,000 synthesized cells with four
-engines. Placement adds repair, clock tree and hold cells, and the
-target of about 48,000 counts placed standard cells. After the first synthesis
-and placement ``NUM_ENGINES`` is set, within 3 to 5, to come nearest that
-target. The walk rate moves with it (26 x 4 / N cycles a walk, so 34.7 with
-three engines and 20.8 with five).
+The plan estimated about 52,000 synthesized cells with four engines.
+Synthesis of the complete RTL gives 74,784, of which 18,080 are registers,
+and 11,118 um2 of standard cells. The estimates were low mainly for the walk
+table and the node cache, which hold their state in flops and read it through
+wide multiplexers. The slot flops come to 4,864 bits (256 slots of 19) and
+the walk flops to 3,200 (32 walks of 100). The node cache reads any one of
+its 256 slots at the shared fill and result port, at the pin port and for the
+status of a set, and the walk table reads any one of its 32 walks for the
+hash candidate, for the sequencer and for setup. The plan's 9,000 cells for
+the node cache covered its slot flops but left little for the multiplexers
+that read them, and its 5,000 for the walk table were hardly more than the
+walk flops.
 
-Standard cells come to about 7,700 um2, from about 11,000 scan flops at
-0.365 um2 and 37,000 other cells at about 0.10 um2. The 13 macros take
+The target of about 48,000 counts placed standard cells. Placement adds 8 to
+9% to the synthesized count (port buffers, the ``scan_en`` tree and repair
+buffers), and ``NUM_ENGINES`` is set within 3 to 5 to come nearest the
+target. Through detailed placement the block holds these counts:
+
+=========== =========== ===========
+Engines     Synthesized Placed
+=========== =========== ===========
+3           70,731      77,336
+4           74,784      81,268
+5           80,044      87,734
+=========== =========== ===========
+
+``NUM_ENGINES`` is therefore 3, which is still 61% over the target. The walk
+rate moves with it, to 26 x 4 / 3 = 34.67 cycles a full-depth walk (see
+"Throughput").
+
+The outline follows the synthesized netlist at 53% utilization (cells and
+macros over the core), with flops counted at scan size and a 1.3:1 aspect
+ratio with the long side east to west. At four engines that gave a core of
+249.97 x 192.51 um (48,121 um2), and at three engines 246.83 x 189.81 um
+(46,851 um2), against the 225 x 173 um of the plan. The 13 macros take
 12,902 um2.
 
 ============================ ======= ============== ==========
@@ -582,10 +660,6 @@ Macro                        Count   Size (um)      Area (um2)
 ``fakeram7_64x28``           4       14.63 x 6.0    351
 ``fakeregfile_32x46``        1       6.08 x 16.8    102
 ============================ ======= ============== ==========
-
-At 53% starting utilization (cells and macros over the core) the core is
-about 38,900 um2, and at 1.3:1 with the long side east to west that is
-225 x 173 um. The outline is fixed at RTL freeze from the first synthesis.
 
 Engine stage
 ~~~~~~~~~~~~
@@ -597,13 +671,13 @@ derate on the logic and on a clock to output of 67 ps (SDFH at SS)::
 
     (909 - 27 - 25) / 1.05 - 67 = 749 ps
 
-The estimate with LVT cells is about 750 ps before wires, and the carry paths
-of the adders need SLVT to close. The stage count is decided in the trial
-netlist from placed SS timing of the whole block with scan flops, before RTL
-freeze. If the two-stage round stays more than 5% of the period short, the
-engine moves to four stages of one add and XOR each with four slots, still one
-MAC per 13 cycles, at about 1,300 more flops an engine. The engine regions are
-sized for that case from the start (design review item R1).
+The estimate with LVT cells was about 750 ps before wires, and the carry
+paths of the adders need SLVT to close. The two-stage round was kept because
+the first placement met the period with it after two rounds of setup repair,
+with 24.6 ps to spare on the worst engine path. Its margin moves by some
+50 ps from one netlist to the next, so the engine regions keep the room sized
+for the four-stage variant (one add and XOR a stage, four slots, about 1,300
+more flops an engine), as design review item R1 requires.
 
 Lookup select
 ~~~~~~~~~~~~~
@@ -640,39 +714,41 @@ Throughput
 ~~~~~~~~~~
 
 A full-depth walk hashes eight nodes. Each engine retires one MAC every 13
-cycles, so four engines give eight MACs, one walk, every 26 cycles. The other
-resources a walk uses, against the same 26 cycles, are these.
+cycles, so three engines give one walk every 8 x 13 / 3 = 34.67 cycles, where
+the four engines of the plan gave 26. The other resources that a walk uses,
+against the same 34.67 cycles, are these.
 
 ================== ======================================================= ==========================
-Resource           Use by one full-depth walk                              Capacity in 26 cycles
+Resource           Use by one full-depth walk                              Capacity in 34.67 cycles
 ================== ======================================================= ==========================
-engine slots       8 nodes x 26 cycles                                     4 engines x 2 slots x 26
-fetch, fill ports  8 each                                                  26 each
-tag macros         1 lookup, up to 8 probes, 8 tag writes, 1 replay        26 each
-data macros        8 fill writes and 8 engine loads (2 macros each), up    26 each, different ways
+engine slots       8 nodes x 26 cycles                                     3 engines x 2 slots x 34.67
+fetch, fill ports  8 each                                                  34 each
+tag macros         1 lookup, up to 8 probes, 8 tag writes, 1 replay        34 each
+data macros        8 fill writes and 8 engine loads (2 macros each), up    34 each, different ways
                    to 8 parent reads (1 macro), 1 replay                   in parallel
-walk setup         at most 18 cycles                                       26
+walk setup         17 cycles without contention                            34
 ================== ======================================================= ==========================
 
-The engines have no slack at the target, which is why the scheduler must load
-a slot in the cycle that it frees. The other resources have room, so fills,
-probes and replays can wait for a macro without lowering the walk rate.
+The engines have no slack at the target, which is why the scheduler keeps the
+next node staged and loads a slot in the cycle that it frees. The other
+resources have room, so fills, probes and replays can wait for a macro
+without lowering the walk rate.
 
 Walk table occupancy
 ~~~~~~~~~~~~~~~~~~~~
 
 At 100 cycles of memory latency a full-depth walk lives about 170 cycles,
-from up to 18 cycles of setup, 8 cycles of fetch issue, the memory's 100
-cycles, 26 cycles for a MAC and the verification and replay after it. At one
-walk every 26 cycles that keeps about 7 walks in flight, well inside the 32
-entries. The rest covers longer memory latency, walks that join, and the
-entries held by lookups in L0 to L2.
+from its setup, 8 cycles of fetch issue, the memory's 100 cycles, 26 cycles
+for a MAC and the resolution and replay after it. At one walk every 34.67
+cycles that keeps about 5 walks in flight, well inside the 32 entries. The
+rest covers longer memory latency, walks that join, and the entries that
+lookups in L0 to L2 may still need.
 
 First floorplan
 ---------------
 
 The floorplan follows the data flow. The 512-bit fill bus enters on the west
-edge and must reach eight data macros and four engines, and the counters leave
+edge and must reach eight data macros and the engines, and the counters leave
 on the east edge. The macros therefore take the west and the engines the east.
 The sketch is not to scale.
 
@@ -695,8 +771,9 @@ The data macros lie in two rows flush with the north, south and west core
 edges. The north row holds the upper halves of ways 0 to 3 and the south row
 the lower halves. Because all pins of a fakeram are on one M4 edge, each row
 has two facing pairs, one macro in MY and one in R0 with a 20 um channel
-between them. A pair is 86.5 um wide and a row spans about 177 um. Between the
-rows there is a band of about 79 um.
+between them. A pair is 86.5 um wide, and with 8 um between the pairs a row
+spans 181 um. At the three-engine outline the band between the rows is about
+96 um high.
 
 Fill bits 511:256 enter on the north half of the west edge and bits 255:0 on
 the south half. Pins beside a macro row use M6, which passes over the macros,
@@ -711,12 +788,14 @@ The band holds, from west to east, the lookup registers, the tag and walk table
 macros, the lookup pipeline and slot state, the per-row way multiplexers at
 the channel mouths, and the hash scheduler.
 
-The engines take the east column beyond the rows (about 48 um wide) and the
-east 30 um of the band, about 10,700 um2. Each engine has its own placement
-region. Four two-stage engines come to about 4,400 um2 of cells, 41% of that
-area, under the 45% allowed at synthesis. The four-stage variant would come to
-about 6,300 um2, 59%, and still fit without moving a macro (design review item
-R12).
+The engines take the east column beyond the rows and the east 30 um of the
+band, and each engine has its own placement region, a slice of the column
+from south to north. At the three-engine outline the column is about 64 um
+wide, and the engines get about 14,900 um2. The plan sized this area for four
+two-stage engines at about 4,400 um2 of cells, 41% of the 10,700 um2 that its
+smaller outline left, and for the four-stage variant at about 6,300 um2, 59%,
+without moving a macro (design review item R12). Three engines, each with
+fewer cells than planned, leave more room than that.
 
 Power grid and IR
 -----------------
@@ -741,7 +820,7 @@ of leakage), and 6.05 mW for the two-clock register file. The requirement
 takes each 64x256 macro at 4 mW and each smaller one at 1 mW. The IR run
 therefore adds 0.91 mW to each 64x256 macro and nothing to the smaller ones,
 which the model already puts above 1 mW. Macros come to about 50 mW and the
-block to about 95 mW over 0.039 mm2, or 2.4 W/mm2. With pad-wide sources we
+block to about 95 mW over the 0.047 mm2 core, or about 2.0 W/mm2. With pad-wide sources we
 expect about 2% against the 2.4% limit. The M8 and M9 straps are sized
 first, and the engine regions get denser M5 to M7 straps, set from the first
 IR map. These power figures rest on the typical-only fakeram model and are
@@ -750,9 +829,16 @@ estimates (design review item R2).
 Protocol model
 --------------
 
-The slot and walk rules in "Cache slots" and "Walks" are model-checked with
-two Murphi models in ``model/murphi/``, which the Rumur model checker
-translates into a C checker. Both models pass at the sizes below.
+The slot and walk protocol is model-checked with two Murphi models in
+``model/murphi/``, which the Rumur model checker translates into a C checker.
+Both models pass at the sizes below.
+
+The models were written from the rules as first planned, before the RTL. In
+them a lookup can join a walk at L2, a lookup whose leaf is draining goes
+round the pipeline again, and a failure dooms all its slots and walks in one
+cycle. The RTL keeps the outcomes that the models decided but reaches some of
+them by other means, as described under "Results". The models therefore
+check the protocol, and the testbench checks the RTL.
 
 ``slot_messages.m`` is the message model. Every fill, hash result, walk step
 and response is one atomic step that can come in any order and after any
@@ -855,46 +941,52 @@ Model               States    Rules fired Wall time
 
 The message model passed once its own bookkeeping was right. The cycle model
 found three faults in the rules as first planned. All three are fixed in the
-model and in the sections above.
+models. The RTL avoids each of them as stated at the end of each item, and
+the directed cases ``fill_with_failure``, ``probe_at_failure`` and
+``join_at_failure`` of ``test=errors`` drive the three cases into the RTL.
 
 1. Fill and failure in one cycle. Line 1 misses, and its walk reserves leaf A
    and the level-4 node. The level-4 node lands and fails its MAC, and in the
    cycle that the walk runs the failure the leaf's fill lands too. If the slot
    goes draining, it waits for a fill that has already come and every later
    lookup of leaf A waits for ever. If it goes landed, it has no owning walk.
-   The slot now becomes invalid ("Resolution and replay").
+   In the models and in the node cache the slot becomes invalid
+   ("Resolution and replay").
 2. Probe decision on a stale read. Lines 0 and 1 miss. Line 1's walk owns
    leaf A and level 4, and level 4 fails. Line 0's walk reads the tags for its
    level-0 probe in the cycle that the failure turns leaf A draining, and one
    cycle later it joins the draining slot on what it read. No result comes for
-   it, and line 0 is never answered. Probes now decide on the state after the
-   walk resolution of their cycle ("Setup").
+   it, and line 0 is never answered. The models decide probes on the state
+   after the walk resolution of their cycle. The RTL decides on the slot flops
+   of the deciding cycle and pins the stop one cycle later only if the slot
+   is still live then. Otherwise the walk probes again from level 0
+   ("Setup").
 3. L2 join on a stale read. The same case through the pipeline. Line 0 reads
    leaf A pending in L1, and line 1's walk fails in the cycle that line 0 is
    in L2. The failure is decided from the flops at the start of that cycle and
-   does not see the new join, and line 0 is never answered. The L2 join now
-   uses the same bypass ("Lookup pipeline").
+   does not see the new join, and line 0 is never answered. The models give
+   the L2 join the same bypass. The RTL never joins at L2, so line 0 becomes a
+   walk and its setup meets the second case instead ("Lookup pipeline").
 
 Rules that the models fixed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan left these rules open or stated them loosely, and the models had to
-decide them. They are now stated in the sections above:
+decide them. The sections above state them as the RTL implements them:
 
 * the hash-busy flag of each slot, and what a late hash result does
   ("Cache slots", "Fetch, fill and hashing"),
-* which walk runs a failure, which slots it dooms and which walks answer
+* which walk logs a failure, which slots fail and which walks answer
   INTEGRITY ("Resolution and replay"),
 * the allocation order, invalid slots before verified ones ("Cache slots"),
-* the release of all references after a failed reservation or a draining
-  probe, and the next probe from level 0 ("Setup"),
-* the retry of a lookup whose leaf is draining, and the return of a draining
-  slot to invalid ("Lookup pipeline", "Fetch, fill and hashing"),
-* pin counts that add every update of one cycle ("Cache slots"),
+* a setup that ends without a reservation holds nothing, and the next
+  probe starts from level 0 ("Setup"),
+* a draining node makes the walk wait, and its fill returns the slot to
+  invalid ("Setup", "Fetch, fill and hashing"),
+* how pin count updates are applied ("Cache slots"),
 * L0 arbitration, ``lookup_ready`` and the use of the tag macros ("Lookup
   pipeline", "Macro sharing"),
-* INTEGRITY answers straight from the walk table, and OK answers only from
-  replays ("Resolution and replay"),
+* OK answers only from replays that hit ("Lookup pipeline"),
 * stale fills ("Fetch, fill and hashing").
 
 To see that the checks can fail, twelve rules were taken out one at a time
@@ -918,7 +1010,7 @@ What the models leave out
 * Core and fabric resets, invalidate, disable, range errors and the register
   side.
 * The response port's back-pressure. Responses are taken at once, and the
-  cycle model answers at L2 instead of L4.
+  cycle model answers at L2 instead of L3.
 * In the message model, fetches go out in the reservation step and the
   engines have no limit on their number. The parent counter appears only as a
   condition for a hash load.
@@ -1042,5 +1134,5 @@ Case                       Run             Stimulus and expected result
                                            the fills released while new lookups are offered
                                            in every cycle. Every lookup answered once, and
                                            ``lookup_ready`` low in every cycle after one in
-                                           which a replay or retry waited for L0.
+                                           which a replay was requested.
 ========================== =============== ================================================
