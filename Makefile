@@ -170,6 +170,7 @@ test:
 
 # Every level from a clean checkout to GDS, then the whole sign-off
 signoff: gds
+	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def signoff/bumps.toml
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

@@ -1,11 +1,44 @@
-include = "signoff/tree_verifier.limits.toml"
+include = ["signoff/tree_verifier.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/tree_verifier"
+
 [files]
-synth = "build/tree_verifier/synth.v"
-def = "build/tree_verifier/final.def"
-gds = "build/tree_verifier/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike, so only HTRANS[1] (a transfer) is read"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.core_flag", "u_bridge.fabric_flag"]
+reason = "four-phase request and acknowledge of the register bridge, and each side's in-reset flag, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_address", "u_bridge.held_wdata"]
+reason = "held by the fabric side from before the request rises until the acknowledge returns; the core side loads them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_rdata", "u_bridge.held_error"]
+reason = "held by the core side from before the acknowledge rises until the request falls; the fabric side loads them on its synchronized acknowledge"
 
 # Modes
 
@@ -42,6 +75,6 @@ reason = "scan flops and chains are added in the layout; the RTL declares the po
 # Power-virus window of the workload run
 
 [power]
-workload = "test=workload +engines=3"
+workload = "test=workload,engines=3"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
