@@ -1,0 +1,32 @@
+# Slow and fast corners for the stages from the clock tree on
+
+set fast_libs {}
+foreach vt {LVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+        lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_FF_nldm_*.lib*]
+    }
+}
+
+# The fakeram views are typical only, so both corners read the same file.
+# Behind the clock tree the SDC takes its port reference from the tree's
+# latencies, so the wires are estimated before it is read.
+proc load_stage_corners {name} {
+    global stage_dir func_sdc platform_dir lib_dir tech_lef cell_lefs macro_masters slow_libs fast_libs
+    define_corners slow fast
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+    foreach master $macro_masters {
+        read_liberty -corner slow $lib_dir/$master.lib
+        read_liberty -corner fast $lib_dir/$master.lib
+    }
+    read_db $stage_dir/$name.odb
+    source $platform_dir/setRC.tcl
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
+    read_sdc $func_sdc
+}
