@@ -39,3 +39,7 @@ define eq_prepare
 endef
 
 eq_run = cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1
+
+# Simulation of the project's own checks: FILE_LIST,LOG
+four_state_sim = poppy sim -f $(1) --top four_state_tb --seed 1 > $(2) 2>&1
+scan_shift_sim = poppy sim -f $(1) --top scan_shift_tb --seed 1 -nospecify > $(2) 2>&1
