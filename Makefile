@@ -171,7 +171,93 @@ test:
 # Every level from a clean checkout to GDS, then the whole sign-off
 signoff: gds
 	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def signoff/bumps.toml
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; $(OWN_MAKE) own-checks || status=1; exit $$status
+
+# Own checks
+# Each prints one CHECK line and fails on a miss or when it cannot run.
+# They judge what the sign-off command does not measure.
+OWN_DIR := build/ownchecks
+SIGNOFF_OUT ?= build/signoff/tree_verifier
+OWN_CHECKS := slvt_share clock_skew utilization bench_figures scan_shift four_state
+OWN_CELLS := $(OWN_DIR)/cells.v
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
+OWN_RESULT := $(PYTHON) signoff/checks/check_result.py
+OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: own-checks own-checks-selftest $(addprefix own-check-,$(OWN_CHECKS))
+
+own-checks:
+	failed=0; for check in $(OWN_CHECKS); do $(OWN_MAKE) own-check-$$check || failed=1; done; exit $$failed
+
+$(OWN_CELLS): signoff/checks/cell_models.py $(KIT_MODELS)
+	mkdir -p $(OWN_DIR)
+	$(PYTHON) signoff/checks/cell_models.py $@ $(KIT_MODELS)
+
+own-check-slvt_share:
+	$(PYTHON) signoff/checks/slvt_share.py $(BUILD)
+
+own-check-clock_skew:
+	mkdir -p $(OWN_DIR)
+	status=0; $(call layout,SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef,signoff/checks/clock_skew.tcl,$(OWN_DIR)/clock_skew.log) || status=$$?; \
+		$(OWN_RESULT) clock_skew $(OWN_DIR)/clock_skew.log $$status
+
+own-check-utilization:
+	mkdir -p $(OWN_DIR)
+	status=0; $(call layout,,signoff/checks/utilization.tcl,$(OWN_DIR)/utilization.log) || status=$$?; \
+		$(OWN_RESULT) utilization $(OWN_DIR)/utilization.log $$status
+
+own-check-bench_figures:
+	$(PYTHON) signoff/checks/bench_figures.py $(SIGNOFF_OUT)/report.json
+
+own-check-scan_shift: $(OWN_CELLS)
+	$(PYTHON) signoff/checks/scan_chains.py $(BUILD) $(OWN_DIR)/scan_chains.f
+	printf '%s\n' $(BUILD)/final.v $(MACRO_MODELS) $(OWN_CELLS) signoff/checks/scan_shift_tb.v '-f $(OWN_DIR)/scan_chains.f' > $(OWN_DIR)/scan_shift.f
+	status=0; $(call scan_shift_sim,$(OWN_DIR)/scan_shift.f,$(OWN_DIR)/scan_shift.log) || status=$$?; \
+		$(OWN_RESULT) scan_shift $(OWN_DIR)/scan_shift.log $$status
+
+own-check-four_state: $(OWN_CELLS)
+	printf '%s\n' $(RTL) $(MACRO_MODELS) $(OWN_CELLS) signoff/checks/four_state_tb.v > $(OWN_DIR)/four_state.f
+	status=0; $(call four_state_sim,$(OWN_DIR)/four_state.f,$(OWN_DIR)/four_state.log) || status=$$?; \
+		$(OWN_RESULT) four_state $(OWN_DIR)/four_state.log $$status
+
+# Self-test of the own checks
+# Each check runs through its own target on an input broken on purpose in
+# the build folder. It must fail there with the figure that the break gives,
+# not because it could not run.
+BAD_DIR := $(OWN_DIR)/bad
+comma := ,
+
+# expect_fail NAME,PATTERN,VARIABLES: run own-check-NAME with VARIABLES and
+# require a failure whose CHECK line matches PATTERN
+define expect_fail
+	mkdir -p $(BAD_DIR)/$(1)
+	if $(OWN_MAKE) own-check-$(1) OWN_DIR=$(BAD_DIR)/$(1) $(3) > $(BAD_DIR)/$(1).log 2>&1; then \
+		echo "own-checks-selftest: $(1) passed a broken input"; exit 1; fi
+	grep -q '^CHECK $(1) FAIL $(2)' $(BAD_DIR)/$(1).log || { echo "own-checks-selftest: $(1) did not fail on its figure"; cat $(BAD_DIR)/$(1).log; exit 1; }
+	echo "own-checks-selftest: $(1) failed on the broken input, as it must"
+endef
+
+own-checks-selftest: $(OWN_CELLS)
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	$(PYTHON) signoff/checks/bad_inputs.py slvt $(BAD_DIR)/slvt_build
+	$(call expect_fail,slvt_share,75.00%,BUILD=$(BAD_DIR)/slvt_build)
+
+	$(PYTHON) signoff/checks/bad_inputs.py spef $(SIGNOFF_OUT)/parasitics/SS.spef $(BAD_DIR)/skew_signoff/parasitics/SS.spef
+	mkdir -p $(BAD_DIR)/skew_build && ln -sf $(abspath $(BUILD))/final.odb $(BAD_DIR)/skew_build/final.odb
+	$(call expect_fail,clock_skew,[0-9.]*ps .* SPEF ,BUILD=$(BAD_DIR)/skew_build SIGNOFF_OUT=$(BAD_DIR)/skew_signoff)
+
+	$(call layout,BAD_DIR=$(abspath $(BAD_DIR))/floorplan_build,signoff/checks/break_utilization.tcl,$(BAD_DIR)/break_utilization.log)
+	$(call expect_fail,utilization,[0-9.]*%,BUILD=$(BAD_DIR)/floorplan_build)
+
+	$(PYTHON) signoff/checks/bad_inputs.py bench $(BAD_DIR)/bench_signoff
+	$(call expect_fail,bench_figures,hit=6$(comma)walk=30.00,SIGNOFF_OUT=$(BAD_DIR)/bench_signoff)
+
+	$(PYTHON) signoff/checks/bad_inputs.py netlist $(BUILD)/final.v $(BAD_DIR)/scan_build/final.v
+	$(call expect_fail,scan_shift,[1-9],BUILD=$(BAD_DIR)/scan_build)
+
+	$(PYTHON) signoff/checks/bad_inputs.py rtl rtl $(BAD_DIR)/rtl
+	$(call expect_fail,four_state,[1-9],RTL="$$(echo $(BAD_DIR)/rtl/*.v)")
 
 clean:
 	rm -rf $(BUILD)
