@@ -50,8 +50,9 @@ set site asap7sc7p5t
 set utilization 0.53
 set aspect_ratio 1.3
 # Width and height of the core in um once the outline is frozen; while this
-# is empty the floorplan derives them from the netlist.
-set frozen_core {}
+# is empty the floorplan derives them from the netlist. Frozen at RTL
+# freeze from the three-engine netlist at 53% (die 248.832 x 191.7 um).
+set frozen_core {246.672 189.54}
 # The die keeps a margin of four rows round the core for the pins.
 set core_margin 1.08
 set macro_halo 2.0
