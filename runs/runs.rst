@@ -4,8 +4,7 @@ Runs
 Every run below is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty, scan flops in place and ideal clocks, so setup and hold are
 estimates before the clock tree. Hold is the worst at FF with the macro clock
-pins 50 ps ahead of the registers. No run has been routed yet, so there is no
-routing overflow or DRC count. Area is the core, with the standard cells
+pins 50 ps ahead of the registers. Runs 05 on are described under the table. Area is the core, with the standard cells
 (taps included) and the 12,902 um2 of macros over it.
 
 ======================== ================= ======== ========= ========= ========== ===== ======================
@@ -21,7 +20,21 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 03 four engines          detailed place    0        0         +4.8      not routed --    48,522 core, 54.9%
 03 five engines          detailed place    0        0         +4.8      not routed --    50,349 core
 04 stage checks          global place      --       --        --        not routed --    48,121 core
+05 regions dropped       clock tree        -5.4     -15.0     +5.0      not routed --    48,355 core, 55.8%
+06 macro taps, hold      global route      +20.7    0         -0.3      155        --    48,355 core, 56.0%
+07 first route           ECO, GDS          -12.8    -35.2     -0.6      155        0     48,355 core, 56.0%
+08 timing ECO            ECO, GDS          +9.2     0         +1.6      195        0     48,355 core, 56.4%
+09 three engines         sign-off          +23.7    0         +1.3      --         0     46,754 core, 56.0%
 ======================== ================= ======== ========= ========= ========== ===== ======================
+
+From run 05 on the clocks are propagated through the built tree. Runs 05 and
+06 are the flow's own estimates on placement and global-route wires, and
+runs 07 and 08 give the sign-off command's slack on extracted wires, where
+hold is the worst over both modes at FF. Overflow counts the tracks over the
+global router's reduced capacity, all of which still had free tracks, and
+DRC is the detailed router's count. Runs 05 to 08 are on the four-engine
+netlist. Run 09 is the whole sign-off run on the three-engine netlist, with
+hold the worst over both modes and all corners.
 
 Records
 -------
@@ -31,10 +44,20 @@ Records
   the functional mode, setup repair at placement, hold at FF (review R11).
 * ``03_engine_count.rst``: ``NUM_ENGINES`` against the placed cell target.
 * ``04_stage_checks.rst``: the checks of the CI path and what they caught.
+* ``05_clock_tree.rst``: engine regions against the clock tree, and clock
+  slew.
+* ``06_macro_clocks_and_hold.rst``: the macro clock taps (review R11) and
+  hold repair with delay cells.
+* ``07_first_route.rst``: the first routed layout and its sign-off slack.
+* ``08_timing_eco.rst``: what the ECO may change, and the sign-off slack of
+  the final database.
+* ``09_three_engines.rst``: the whole sign-off run at three engines, and the
+  first IR run on the power virus.
 
 Pictures
 --------
 
-``img/placed.png`` shows the detailed placement without the supply grid, and
+``img/placed.png`` (and the smaller ``img/layout_small.png``) shows the
+three-engine detailed placement without the supply grid, and
 ``img/placement_density.png`` its cell area over free area in 5 um bins
 (blue under macros, green empty, yellow half full, red full).
