@@ -8,7 +8,7 @@ from that review. A second review of the cache and walk rules added rows S1
 to S6. Where the RTL meets a finding by other means than the plan, the fix
 column describes the RTL.
 
-Runs marked "not run yet" do not exist at the time of writing. Bench runs are
+Bench runs are
 named by their plusargs, and the Murphi models are in ``model/murphi/``.
 
 .. list-table::
@@ -39,7 +39,9 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - high
      - Only the 64x256 macros get 0.91 mW added. Bumps are 16 um pads fed at
        the points of the M9 straps under each, and M8 and M9 are sized first.
-     - First IR run on the power-virus activity, with its IR map (not run yet)
+     - First IR run on the power-virus activity (run 09): 3.90% on VDD and
+       4.50% on VSS against 2.4%, worst at the tag macros, so still open. No
+       IR map picture is committed yet.
    * - R3
      - With the set taken from I[5:0], a cold walk of line 0 at depth 8 needs
        all eight levels in set 0 of a 4-way cache and never allocates.
@@ -117,8 +119,10 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - A lookup shares a cycle with a fill and skips the way being written.
        The virus is a phase of the workload run, bracketed by FIGURE times
        that give the power window.
-     - ``test=workload``, with its macro-enable activity reported (not run
-       yet)
+     - ``test=workload``. Open: in its virus phase ``lookup_ready`` is low
+       in about 1,900 of 2,500 cycles, because misses hold the walk table,
+       so lookups do not reach the macros every cycle. The macro-enable
+       activity is not reported yet.
    * - R10
      - The hash scheduler picks slot (12, 1), but nothing in flops gives that
        node's level, index, parent set or counter index.
