@@ -38,10 +38,8 @@ IR drop VDD / VSS          not run         3.90% / 4.50%
 IR. The drop elsewhere on the die stays at about 14 mV (2.0%), but the 25 um
 bin round the four tag macros reads 27 mV on VDD. Those macros are 6 um tall,
 so the core grid's M6 straps at a 5.4 um pitch cross each of them once a
-rail, and their clock power goes down a single strap. The next run gives the
-tag and walk table macros a grid of their own with M6 and M7 straps at a
-fifth of the core pitch, joined to the M8 straps, and leaves the data macros
-as they are, because the fill bus crosses them on M6.
+rail, and their clock power goes down a single strap. Run 10 tried a denser
+grid of their own over the tag and walk table macros.
 
 The walk interval (34.81 cycles against 34.67) fails the workload run on the
 RTL and on both netlists. The mutants check scored 22 of 30, and its

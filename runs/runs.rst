@@ -25,6 +25,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 07 first route           ECO, GDS          -12.8    -35.2     -0.6      155        0     48,355 core, 56.0%
 08 timing ECO            ECO, GDS          +9.2     0         +1.6      195        0     48,355 core, 56.4%
 09 three engines         sign-off          +23.7    0         +1.3      --         0     46,754 core, 56.0%
+10 band macro grid       sign-off, part    +16.4    0         -2.8      --         --    46,754 core
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -53,6 +54,8 @@ Records
   the final database.
 * ``09_three_engines.rst``: the whole sign-off run at three engines, and the
   first IR run on the power virus.
+* ``10_band_macro_grid.rst``: a denser grid over the band macros, which made
+  the drop worse and was taken back.
 
 Pictures
 --------
