@@ -171,7 +171,7 @@ test:
 
 # Every level from a clean checkout to GDS, then the whole sign-off
 signoff: gds
-	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def signoff/bumps.toml
+	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl signoff/bumps.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; $(OWN_MAKE) own-checks || status=1; exit $$status
 
 # Own checks

@@ -98,9 +98,17 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
-set top_width 2.0
-set top_shifts {-5.0 0.0 5.0}
+set top_width 1.5
+set top_pitch 5.0
+set band_macro_m6_pitch 1.08
+set band_macro_m7_pitch 2.16
+
+# Bumps
+# Die coordinates of the first bump centre of each rail.
 set bump_pitch 50.0
+set bump_pad 16.0
+set vdd_bump_origin {50.0 50.0}
+set vss_bump_origin {27.5 27.5}
 
 # Placement
 set place_density 0.60
