@@ -162,8 +162,8 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        macro did not read the lookup's set is not a hit, so the lookup becomes
        a walk, whose setup pins the verified leaf, and it answers with the
        right counter through a replay.
-     - ``test=workload`` (lookups against fills in the power-virus phase),
-       ``test=random``
+     - ``test=hits``, case ``hit_during_fill``: X is looked up 0 to 12 cycles
+       after a fill for set 9 way 2 is taken, and every answer is checked.
    * - S2
      - A walk fails while a lower node of it is in an engine. The slot is
        invalidated and reused, and the late match sets MAC-ok on the new

@@ -800,12 +800,24 @@ fewer cells than planned, leave more room than that.
 Power grid and IR
 -----------------
 
-The grid has M1 and M2 follow-pins, M5 and M6 straps, M7 straps that share
-their layer with signal tracks, and wide M8 and M9 straps under the bumps.
-Signals use M1 to M7 only. Each rail's bumps are on a 50 um pitch, with VDD
-and VSS offset by 25 um in x and in y. Each bump is a 16 um square pad, and the
-IR analysis takes as sources the points of the M9 straps under each pad
-rather than one point a bump, which would overstate the drop.
+The grid has M1 and M2 follow-pins, M5 and M6 straps, and M7 straps that
+share their layer with signal tracks. M8 and M9 carry only power, so they
+form a mesh over the whole core of 1.5 um straps every 2.5 um, VDD and VSS
+alternating (1 um is the spacing that straps over 1 um wide need). Signals
+use M1 to M7 only. Each rail's bumps are on a 50 um pitch, with the first
+VDD bump at (50, 50) um on the die and the first VSS bump at (27.5, 27.5) um,
+so each bump centre lies on a strap of its own net. That gives 12 VDD and 20
+VSS bumps. Each bump is a 16 um square pad, which covers three M9 straps of
+its net, and the IR analysis takes as sources the points of those straps
+under each pad rather than one point a bump, which would overstate the drop.
+
+The tag macros and the walk table draw 3.1 and 6.1 mW from 88 and 102 um2,
+20 and 34 times the core's average power density. Their supply pins are
+M4 bars, and the core grid's M6 and M7 cross a 6 um tall tag macro only once
+or twice a rail. They get a macro grid of their own with M5 straps every
+2.16 um, M6 every 1.08 um and M7 every 2.16 um, which rises to the M8 mesh
+above them. The data macros keep M5 straps every 2.16 um that join the core
+grid's M6, because the fill bus crosses them on M6.
 
 The power virus is a phase of the workload run that keeps all engines busy,
 sends fills back to back with alternating-bit counters while fetches are
@@ -820,11 +832,10 @@ of leakage), and 6.05 mW for the two-clock register file. The requirement
 takes each 64x256 macro at 4 mW and each smaller one at 1 mW. The IR run
 therefore adds 0.91 mW to each 64x256 macro and nothing to the smaller ones,
 which the model already puts above 1 mW. Macros come to about 50 mW and the
-block to about 95 mW over the 0.047 mm2 core, or about 2.0 W/mm2. With pad-wide sources we
-expect about 2% against the 2.4% limit. The M8 and M9 straps are sized
-first, and the engine regions get denser M5 to M7 straps, set from the first
-IR map. These power figures rest on the typical-only fakeram model and are
-estimates (design review item R2).
+block to about 95 mW over the 0.047 mm2 core, or about 2.0 W/mm2. The
+power-virus run measured 83.7 mW, and the drop came to 1.30% on VDD and
+1.20% on VSS (run 11). These power figures rest on the typical-only fakeram
+model and are estimates (design review item R2).
 
 Protocol model
 --------------
@@ -1055,30 +1066,53 @@ Run                   Checks
                       the power-virus phase bracketed by ``FIGURE virus_start_ns``
                       and ``FIGURE virus_end_ns``
 ``test=hits``         worst hit latency without contention (``FIGURE
-                      hit_latency_cycles``)
+                      hit_latency_cycles``), and the directed case
+                      ``hit_during_fill``
 ``test=walks``        joins, sequential lines counting fetches, out-of-order
                       fills at every depth, cold walks of line 0 and line
-                      19,715,016 at depth 8, and the directed cases
-                      ``reservation_retry`` and ``tag_valid_eviction``
+                      19,715,016 at depth 8, range errors at every depth, and
+                      the directed cases ``reservation_retry``,
+                      ``tag_valid_eviction`` and ``crossed_results``
 ``test=errors``       MAC failures at each level with late fills, repeat lookups
                       of a failed leaf, joiners of a failed walk, range errors
                       and stale fills with their log entries, and the directed
                       cases ``fill_with_failure``, ``probe_at_failure``,
                       ``join_at_failure``, ``late_hash_result``,
-                      ``indirect_joiner`` and ``stale_fills``
+                      ``indirect_joiner``, ``stale_fills`` and
+                      ``draining_ways``
 ``test=full``         more than 32 outstanding misses with fills held back, and
-                      the directed case ``replay_with_full_table``
+                      the directed cases ``replay_with_full_table``,
+                      ``last_free_way`` and ``single_free_entry``
 ``test=reset_core``   core reset alone in mid-traffic, then an access in the
                       first cycle after it
 ``test=reset_fabric`` fabric reset alone, likewise
 ``test=reset_both``   both resets together, likewise
 ``test=bridge``       each reset in every cycle of a bridge transfer
-``test=registers``    reset values, access rules, invalidate, key and channel
+``test=registers``    reset values, access rules, invalidate, key and channel,
+                      and an ERROR from every unmapped word one address bit
+                      away from a register
 ``test=model``        a scenario generated by the reference model
 ``test=random``       random mixed traffic
 ===================== ==========================================================
 
 Every reset run uses the minimum lengths above and starts from a random state.
+
+The sign-off command's mutant check (draw of seed 0) catches 28 of 30
+mutants over all modules and 19 of 20 in control logic. We found no port
+behaviour that the three survivors change:
+
+* Slot 103's tag-valid bit also set by tag writes to slot 101. This can only
+  happen between slot 103's reservation and its own tag write, inside one
+  walk setup, while nothing reads the bit.
+* Walk 23's log bit forced at level 1. The bit is read only by INTEGRITY
+  replays, and for every failing outcome the forced value equals the real
+  one.
+* The bridge's held read data loaded in every cycle. The held data changes
+  only at the next access, which cannot start before the fabric side has
+  taken the reply. A refused request after a core reset would answer OKAY,
+  but the AHB slave has already answered ERROR on the core's flag, which
+  stays up through the refusal as long as the reset is at least the
+  specified 16 cycles.
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -1135,4 +1169,27 @@ Case                       Run             Stimulus and expected result
                                            in every cycle. Every lookup answered once, and
                                            ``lookup_ready`` low in every cycle after one in
                                            which a replay was requested.
+``hit_during_fill``        ``test=hits``   Leaf X verified in slot 0x16 (set 5, way 2) is
+                                           looked up 0 to 12 cycles after a fill for slot
+                                           0x26 (set 9, way 2) is taken, with that leaf
+                                           forged. Every offset occurs, every answer is
+                                           X's counter, at least one lookup takes the walk
+                                           path, and X is never fetched again.
+``crossed_results``        ``test=walks``  32 rounds of three cold walks: A with its top
+                                           node held, B joining A at level 3, and C with
+                                           its top node forged. Each answer as predicted,
+                                           one error logged a round, and B answers within
+                                           26 cycles after A.
+``draining_ways``          ``test=errors`` A walk fails at level 4 while its level-3 node
+                                           in set 61 is still out, once with that node in
+                                           each way. One INTEGRITY logged each time, and no
+                                           STALE_FILL for the late fill.
+``last_free_way``          ``test=full``   For every set, three walks hold three ways
+                                           pending, and a fourth walk fetches into the
+                                           last way within 100 cycles.
+``single_free_entry``      ``test=full``   The walk table is kept full while one entry at
+                                           a time frees and takes a new miss, so that every
+                                           entry is the only free one in turn. Leaves are
+                                           forged in pairs, and each answer is as
+                                           predicted.
 ========================== =============== ================================================
