@@ -30,3 +30,14 @@ proc load_stage_corners {name} {
     }
     read_sdc $func_sdc
 }
+
+# Extracted wires for both corners
+# Timing keeps the estimated wires until a SPEF is read, so the extraction
+# goes out to a file and comes back in once for each corner.
+proc read_extracted_parasitics {spef} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}

@@ -15,7 +15,7 @@ file mkdir $report_dir
 # Extracted wires
 # The SDC is read again on them, so that the port reference follows the
 # routed tree as it will at sign-off.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_parasitics $stage_dir/9_detail_route.spef
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1 > $report_dir/before.rpt
@@ -89,12 +89,12 @@ global_connect
 puts "eco: [dict size $delayed] registers take a later clock"
 
 # Hold, then legalizing
-# Sign-off picks its own port reference and saw the fill inputs 6 ps worse
-# at FF than this session, hence the 8 ps margin. Cells of the routed design
-# are locked while the new and resized ones are legalized, so only those
-# move.
+# Timing here is on the extracted wires, read back through a SPEF for each
+# corner, and came within 3 ps of sign-off's hold at FF on the fill and
+# lookup inputs, hence the 4 ps margin. Cells of the routed design are
+# locked while the new and resized ones are legalized, so only those move.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+repair_timing -hold -hold_margin 4 -max_buffer_percent 3
 set_dont_use $dont_use_cells
 
 # Reset synchronizer inputs
@@ -126,6 +126,7 @@ foreach port {rst_core_n rst_fabric_n} {
     }
 }
 global_connect
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -154,7 +155,7 @@ detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer M2 -top_rou
 save_stage 10_eco
 
 # Result on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_parasitics $stage_dir/10_eco.spef
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1 > $report_dir/after.rpt

@@ -23,7 +23,7 @@ write_verilog -remove_cells [list $tap_master FILLER*] $stage_dir/final.v
 write_sdc $stage_dir/final.sdc
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_parasitics $stage_dir/final.spef
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
