@@ -41,6 +41,94 @@ foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
 }
 
+# Port register clocks
+# Sign-off holds each register on a port path to within 5% of the period of
+# the mean clock arrival, taken midway between early and late, at every
+# corner. A port register of clk_core whose clock comes more than
+# port_clock_window from the mean at SS takes its clock from the nearest
+# leaf clock net under the same clock port or gate whose registers lie
+# within a quarter of that window. This runs on the extracted wires, before
+# the incremental router takes them over, and leaves clock gates alone.
+set port_clock_window 40.0
+proc clock_midway {register} {
+    set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1} { return "" }
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $clock_pin}
+    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+set mean_arrival [mean_clock_arrival clk_core slow]
+set port_registers {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    dict set port_registers [get_full_name [$pin instance]] [$pin instance]
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] [$pin instance] }
+}
+# The net above a clock net's buffers: a clock port or a clock gate output
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [$net getName] }
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} { return [$net getName] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+set late_registers {}
+dict for {name register} $port_registers {
+    if {[get_property $register is_macro]} continue
+    set gate 0
+    foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+        if {[sta::is_clock $pin]} { set gate 1 }
+    }
+    if {$gate} continue
+    set midway [clock_midway $register]
+    if {$midway ne "" && abs($midway - $mean_arrival) > $port_clock_window} {
+        dict set late_registers $name [list $register $midway]
+    }
+}
+set moved 0
+dict for {name entry} $late_registers {
+    lassign $entry register midway
+    set inst [sta::sta_to_db_inst $register]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set root [clock_root [$clock_pin getNet]]
+    set best ""
+    set best_distance 1e18
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq [$clock_pin getNet]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance >= $best_distance || [clock_root $net] ne $root} continue
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} { set sink [$iterm getInst]; break }
+        }
+        if {$sink eq ""} continue
+        set sink_midway [clock_midway [sta::find_instance [$sink getName]]]
+        if {$sink_midway eq "" || abs($sink_midway - $mean_arrival) > $port_clock_window / 4} continue
+        set best $net
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        puts [format "eco: %s clock %.1f ps from the mean, no leaf net to take" $name [expr {$midway - $mean_arrival}]]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+    puts [format "eco: %s clock %.1f ps from the mean, now on %s" $name [expr {$midway - $mean_arrival}] [$best getName]]
+}
+puts "eco: $moved port registers take another leaf clock net"
+
 # Repair
 # Logic is only sized and buffered here. Rebuilt cones sent thousands of
 # nets back to the router and moved the response_ready paths 5 ps the
@@ -87,6 +175,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
 }
 global_connect
 puts "eco: [dict size $delayed] registers take a later clock"
+
 
 # Hold, then legalizing
 # Timing here is on the extracted wires, read back through a SPEF for each
