@@ -86,16 +86,24 @@ while {[llength $nets]} {
 }
 
 # Sources are ranked by their arrival with a guessed tap delay and by
-# distance, and the best 16 are then tried and timed one by one.
+# distance, and the best 16 are then tried and timed one by one. A tap's
+# wire loads its source, so each source feeds one tap at most and lies
+# within tap_reach of it. Seven taps on one upper net of the tree once
+# slowed half the registers by 40 ps, and the register skew rose to 89 ps.
+set tap_reach 100.0
+set used_sources {}
 proc ranked_sources {x y} {
-    global tree_points target dbu
+    global tree_points target dbu tap_reach used_sources
     set ranked {}
     foreach point $tree_points {
         lassign $point output arrival
+        if {[dict exists $used_sources [$output getNet]]} continue
         lassign [[$output getInst] getLocation] px py
         set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+        if {$distance > $tap_reach} continue
         lappend ranked [list [expr {abs($arrival + 40.0 + 0.3 * $distance - $target)}] $output]
     }
+    if {![llength $ranked]} { error "cts: no free tree point within $tap_reach um of ($x, $y)" }
     lmap entry [lrange [lsort -real -index 0 $ranked] 0 15] {lindex $entry 1}
 }
 
@@ -142,6 +150,7 @@ dict for {macro output} $taps {
     }
     $input disconnect
     $input connect [$best getNet]
+    dict set used_sources [$best getNet] $macro
     $buffer setDoNotTouch 1
 }
 

@@ -25,7 +25,11 @@ if {$spef ne "" && [file readable $spef] && [file mtime $spef] >= [file mtime $d
     read_spef $spef
     set source "SPEF $spef"
 } else {
+    # Timing keeps the estimated wires until a SPEF is read back.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file rootname $database].skew.spef
+    write_spef $spef
+    read_spef $spef
     set source "extracted from $database"
 }
 
