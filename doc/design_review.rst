@@ -38,10 +38,14 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        2.4%.
      - high
      - Only the 64x256 macros get 0.91 mW added. Bumps are 16 um pads fed at
-       the points of the M9 straps under each, and M8 and M9 are sized first.
+       the points of the M9 straps under each. M8 and M9 form a mesh over the
+       whole core, and the tag and walk table macros get a dense grid of their
+       own.
      - First IR run on the power-virus activity (run 09): 3.90% on VDD and
-       4.50% on VSS against 2.4%, worst at the tag macros, so still open. No
-       IR map picture is committed yet.
+       4.50% on VSS against 2.4%, worst at the tag macros. With the M8 and
+       M9 mesh over the whole core and a dense grid over the tag and walk
+       table macros (run 11): 1.30% and 1.20%, IR map in
+       ``runs/img/ir_map.png``.
    * - R3
      - With the set taken from I[5:0], a cold walk of line 0 at depth 8 needs
        all eight levels in set 0 of a 4-way cache and never allocates.

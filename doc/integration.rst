@@ -140,10 +140,13 @@ Power
 -----
 
 Signals use M1 to M7. M8 and M9 carry power from bumps straight above the
-block, on a 50 um pitch for each rail, with VDD and VSS offset by 25 um in x
-and y. Each bump is a 16 um square pad over the block's M9 straps, and the
-block's IR analysis is fed at those straps. The top must place its bumps on
-that grid and must not route signals on M8 or M9 over the block.
+block, on a 50 um pitch for each rail, with the first VDD bump centre at
+(50, 50) um and the first VSS bump centre at (27.5, 27.5) um from the die's
+south-west corner. M8 and M9 are a mesh of 1.5 um straps every 2.5 um, VDD
+and VSS alternating, and a strap of the right net runs through every bump
+centre. Each bump is a 16 um square pad over three of its net's M9 straps,
+and the block's IR analysis is fed at those straps. The top must place its
+bumps on that grid and must not route signals on M8 or M9 over the block.
 
 The block's IR limit of 3% per rail at 1.25 times the power-virus power
 counts from its bumps down. Drops above the bumps, in the package and in the
