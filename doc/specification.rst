@@ -502,8 +502,12 @@ all 2,360 macro inputs. Instead the macro clock pins are taken from an earlier
 point of the ``clk_core`` tree, about 50 ps ahead of the registers. That meets
 hold at the macro inputs and gives the L2 select stage 50 ps more. The paths
 into the macros lose the same 50 ps, and they have more than 300 ps to spare.
-The skew target is measured over register clock pins only, and the macro offset
-is reported beside it (design review item R11).
+Each macro's tap must come from a tree point within 100 um that feeds no
+other tap, because long tap wires on one upper net of the tree once slowed
+half of the registers. With that rule the layout gives about 36 ps of lead
+rather than 50, and hold repair covers the rest. The skew target is measured
+over register clock pins only, and the macro offset is reported beside it
+(design review item R11).
 
 Scan
 ~~~~

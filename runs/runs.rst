@@ -26,6 +26,8 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 08 timing ECO            ECO, GDS          +9.2     0         +1.6      195        0     48,355 core, 56.4%
 09 three engines         sign-off          +23.7    0         +1.3      --         0     46,754 core, 56.0%
 10 band macro grid       sign-off, part    +16.4    0         -2.8      --         --    46,754 core
+11 top mesh              sign-off          +27.0    0         -1.0      232        0     46,754 core, 56.1%
+12 ECO, taps, clean run  sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -34,8 +36,10 @@ runs 07 and 08 give the sign-off command's slack on extracted wires, where
 hold is the worst over both modes at FF. Overflow counts the tracks over the
 global router's reduced capacity, all of which still had free tracks, and
 DRC is the detailed router's count. Runs 05 to 08 are on the four-engine
-netlist. Run 09 is the whole sign-off run on the three-engine netlist, with
-hold the worst over both modes and all corners.
+netlist. Runs 09, 11 and 12 are whole sign-off runs on the three-engine
+netlist (``signoff_rel``, ``signoff_p2full`` and ``signoff_p6full``), with
+hold the worst over both modes and all corners. Utilization in runs 11 and
+12 is from the flow's final report.
 
 Records
 -------
@@ -56,11 +60,19 @@ Records
   first IR run on the power virus.
 * ``10_band_macro_grid.rst``: a denser grid over the band macros, which made
   the drop worse and was taken back.
+* ``11_top_mesh.rst``: the M8 and M9 mesh and a grid of their own for the
+  band macros, which took the IR drop from 3.90% to 1.30%.
+* ``12_eco_on_extracted_wires.rst``: the ECO timed on extracted wires, and a
+  port register moved to a nearer leaf clock net.
 
 Pictures
 --------
 
 ``img/placed.png`` (and the smaller ``img/layout_small.png``) shows the
-three-engine detailed placement without the supply grid, and
+detailed placement of run 12 without the supply grid, and
 ``img/placement_density.png`` its cell area over free area in 5 um bins
 (blue under macros, green empty, yellow half full, red full).
+``img/routed.png`` shows run 12's routed layout with the grid below M7.
+``img/ir_map.png`` is run 12's static IR drop on the power virus, VDD on the
+left and VSS on the right, in 2 um bins (green no drop, yellow half of the
+2.4% limit, red at the limit, blue where there is no cell pin).
