@@ -124,9 +124,12 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        The virus is a phase of the workload run, bracketed by FIGURE times
        that give the power window.
      - ``test=workload``. Open: in its virus phase ``lookup_ready`` is low
-       in about 1,900 of 2,500 cycles, because misses hold the walk table,
-       so lookups do not reach the macros every cycle. The macro-enable
-       activity is not reported yet.
+       in about 1,900 of 2,500 cycles, so lookups do not reach the macros
+       every cycle. Over the power window of run 12 the data macros are
+       enabled in 36 to 57% of cycles, the tag macros in 75 to 86%, and the
+       walk table reads in 13% and writes in 10% (sign-off activity file).
+       Most of the macro power is the Liberty's clock power and the added
+       0.91 mW, and the enables add at most 0.4 mW to a data macro.
    * - R10
      - The hash scheduler picks slot (12, 1), but nothing in flops gives that
        node's level, index, parent set or counter index.
