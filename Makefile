@@ -272,6 +272,18 @@ walk-rate: $(OWN_CELLS)
 		echo "walk-rate: seed $$seed, ports $$ports, engines $$engines cycles per eight MACs"; \
 	done
 
+# Macro enables and lookup_ready stalls in the power-virus phase, seed 1
+VIRUS_DIR := build/virus_activity
+
+.PHONY: virus-activity
+virus-activity: $(OWN_CELLS)
+	rm -rf $(VIRUS_DIR) && mkdir -p $(VIRUS_DIR)
+	printf '%s\n' $(RTL) $(MACRO_MODELS) $(OWN_CELLS) tb/tree_verifier_tb_pkg.sv tb/tree_verifier_tb.sv \
+		tb/virus_activity_probe.sv > $(VIRUS_DIR)/files.f
+	$(call bench_sim,$(VIRUS_DIR)/files.f,+test=workload +engines=$(NUM_ENGINES) +seed=1 +period_ns=0.909,$(VIRUS_DIR)/seed1.log) || true
+	grep -q '^VIRUS walk table' $(VIRUS_DIR)/seed1.log || { echo "virus-activity: no figures, see $(VIRUS_DIR)/seed1.log"; exit 1; }
+	grep -h '^virus phase\|^VIRUS' $(VIRUS_DIR)/seed1.log
+
 # Self-test of the own checks
 # Each check runs through its own target on an input broken on purpose in
 # the build folder. It must fail there with the figure that the break gives,
