@@ -123,13 +123,19 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - A lookup shares a cycle with a fill and skips the way being written.
        The virus is a phase of the workload run, bracketed by FIGURE times
        that give the power window.
-     - ``test=workload``. Open: in its virus phase ``lookup_ready`` is low
-       in about 1,970 of 2,500 cycles, so lookups do not reach the macros
-       every cycle. Over the power window of run 13 the data macros are
-       enabled in 34 to 55% of cycles, the tag macros in 73 to 85%, and the
-       walk table reads in 15% and writes in 10% (sign-off activity file).
-       Most of the macro power is the Liberty's clock power and the added
-       0.91 mW, and the enables add at most 0.4 mW to a data macro.
+     - ``test=workload``. Open: ``make virus-activity`` (run 14) shows the
+       engines at 97.1% of their peak in the virus phase, but
+       ``lookup_ready`` low in 2,015 of its 2,500 cycles, for want of a walk
+       entry in 1,504, after setup was refused a tag macro in 696 and while
+       a replay was requested in 683 (the causes overlap). Of the 483
+       lookups that reach L2, 228 become walks, at least 125 of them hot
+       lookups whose data macro was taken by a fill or a hash read. The data macros
+       are enabled in 28 to 52% of cycles, the tag macros in 71 to 82%, and
+       the walk table reads in 11% and writes in 9%. With ten walks in
+       flight instead of sixteen the data macros reach 37 to 59%, but the
+       engines drop to 81%. Most of the macro power is the Liberty's clock
+       power and the added 0.91 mW, and the enables add at most 0.4 mW to
+       a data macro.
    * - R10
      - The hash scheduler picks slot (12, 1), but nothing in flops gives that
        node's level, index, parent set or counter index.

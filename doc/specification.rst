@@ -823,9 +823,15 @@ or twice a rail. They get a macro grid of their own with M5 straps every
 above them. The data macros keep M5 straps every 2.16 um that join the core
 grid's M6, because the fill bus crosses them on M6.
 
-The power virus is a phase of the workload run that keeps all engines busy,
-sends fills back to back with alternating-bit counters while fetches are
-outstanding, and touches every macro in each cycle, all within 20,000 cycles.
+The power virus is a phase of the workload run, within its 20,000 cycles.
+It keeps sixteen walks in flight, which holds the engines at about 97% of
+their peak, returns fills with alternating-bit counters 4 to 12 cycles after
+their fetches, and offers a cached leaf, whose lookup reads every data and
+tag macro, whenever no new walk is due. The requirements ask for every
+macro in every cycle. Walk setup, replays and the walk entries that the hits
+lose to macro conflicts keep ``lookup_ready`` low in most cycles, so the
+data macros are enabled in only about a third to a half of the cycles
+(design review R9).
 The target is 3% static drop per rail at 1.25 times the power-virus power.
 Static drop is linear in current, and that is 3 / 1.25 = 2.4% at the
 power-virus power itself, which is the limit that the IR run checks.

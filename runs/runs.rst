@@ -29,6 +29,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 11 top mesh              sign-off          +27.0    0         -1.0      232        0     46,754 core, 56.1%
 12 ECO, taps, clean run  sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 13 bench races           sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
+14 virus walks, window    sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -41,8 +42,8 @@ netlist. Runs 09, 11 and 12 are whole sign-off runs on the three-engine
 netlist (``signoff_rel``, ``signoff_p2full`` and ``signoff_p6full``), with
 hold the worst over both modes and all corners. Run 13 (``signoff_p7c``) is
 the whole sign-off run again on run 12's layout, after changes to the
-testbench only. Utilization in runs 11 and
-12 is from the flow's final report.
+testbench only, and run 14 (``signoff_p7d``) after two more. Utilization
+in runs 11 and 12 is from the flow's final report.
 
 Records
 -------
@@ -70,6 +71,8 @@ Records
 * ``13_walk_interval_and_bench_races.rst``: the testbench races behind the
   two simulators' different figures, the walk interval at the ports against
   the engines' own rate, and the mutant check's baseline.
+* ``14_walk_window_and_virus.rst``: a longer window for the walk interval,
+  and the power virus's walks in flight against the engines' load.
 
 Pictures
 --------
@@ -79,6 +82,6 @@ detailed placement of run 12 without the supply grid, and
 ``img/placement_density.png`` its cell area over free area in 5 um bins
 (blue under macros, green empty, yellow half full, red full).
 ``img/routed.png`` shows run 12's routed layout with the grid below M7.
-``img/ir_map.png`` is run 12's static IR drop on the power virus, VDD on the
+``img/ir_map.png`` is run 14's static IR drop on the power virus, VDD on the
 left and VSS on the right, in 2 um bins (green no drop, yellow half of the
 2.4% limit, red at the limit, blue where there is no cell pin).
