@@ -116,6 +116,9 @@ Not checked
 
 The virus counts come from the probe in RTL simulation, not from the
 sign-off activity file. The scratch runs of the walk counts other than ten
-and sixteen were not kept. We did not look for a virus that raises both the
-engines and the macro enables, which would need lookups that do not lose
-their data macro to fills and hash reads.
+and sixteen were not kept. One scratch run placed three other leaves in each hot
+leaf's set ahead of it, to push the hot leaves away from way 0, whose
+macros are the busiest. It changed nothing (484 lookups, 238 of them walks, engines
+at 96.9%) and was not kept. We did not look further for a virus that raises
+both the engines and the macro enables, which would need lookups that do
+not lose their data macro to fills and hash reads.
