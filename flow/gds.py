@@ -58,7 +58,11 @@ def main():
     for name in left_empty:
         print(f"gds: {name} keeps its LEF abstract (no GDS in the kit)")
 
-    layout.write(args.out)
+    # No timestamps, so that a rebuild gives the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"gds: wrote {args.out} with {len(filled)} cell views, top {top.name}")
     return 0
 
