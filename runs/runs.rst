@@ -30,6 +30,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 12 ECO, taps, clean run  sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 13 bench races           sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 14 virus walks, window    sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
+15 release, clean clone   sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -42,7 +43,8 @@ netlist. Runs 09, 11 and 12 are whole sign-off runs on the three-engine
 netlist (``signoff_rel``, ``signoff_p2full`` and ``signoff_p6full``), with
 hold the worst over both modes and all corners. Run 13 (``signoff_p7c``) is
 the whole sign-off run again on run 12's layout, after changes to the
-testbench only, and run 14 (``signoff_p7d``) after two more. Utilization
+testbench only, and run 14 (``signoff_p7d``) after two more. Run 15 is
+``make signoff`` from a clean clone, which rebuilt the same layout. Utilization
 in runs 11 and 12 is from the flow's final report.
 
 Records
@@ -73,6 +75,8 @@ Records
   the engines' own rate, and the mutant check's baseline.
 * ``14_walk_window_and_virus.rst``: a longer window for the walk interval,
   and the power virus's walks in flight against the engines' load.
+* ``15_release_from_clean_clone.rst``: ``make signoff`` from a clean clone,
+  and the GDS that differed only in its timestamps.
 
 Pictures
 --------
