@@ -10,7 +10,9 @@ NUM_ENGINES ?= 3
 BUILD ?= build/tree_verifier
 RTL := $(sort $(wildcard rtl/*.v))
 SETTINGS := flow/settings.tcl
-SDC := constraints/func.sdc constraints/shift.sdc
+# The layout reads the functional constraints only; the shift mode's are read
+# by its timing report and by sign-off.
+SDC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/tree_verifier.toml
 PYTHON ?= python3
 
@@ -37,11 +39,11 @@ $(BUILD)/synth.done: $(BUILD)/synth.hash
 	cp $(BUILD)/synth/synth.v $(BUILD)/synth.v
 	touch $@
 
-# stage NAME,SCRIPT,PREVIOUS[,VARIABLES]: a layout stage that reads the
-# database of PREVIOUS
+# stage NAME,SCRIPT,PREVIOUS[,VARIABLES[,OTHER INPUTS]]: a layout stage that
+# reads the database of PREVIOUS
 define stage
 $(BUILD)/$(1).hash: $(BUILD)/$(3).hash FORCE
-	$$(call input_hash,$$@,$(1) $(4),$(BUILD)/$(3).hash $(2) $(SETTINGS) $(SDC))
+	$$(call input_hash,$$@,$(1) $(4),$(BUILD)/$(3).hash $(2) $(SETTINGS) $(SDC) $(5))
 
 $(BUILD)/$(1).done: $(BUILD)/$(1).hash $(BUILD)/$(3).done
 	$$(call layout,NETLIST=$(abspath $(BUILD)/synth/synth.v) $(4),$(2),$(BUILD)/$(1).log)
@@ -55,7 +57,7 @@ $(eval $(call stage,4_global_place,flow/global_place.tcl,3_scan))
 $(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,4_global_place))
 $(eval $(call stage,6_detail_place,flow/detail_place.tcl,5_scan_stitch))
 $(eval $(call stage,timing,flow/report_timing.tcl,6_detail_place,MODE=func))
-$(eval $(call stage,timing_shift,flow/report_timing.tcl,6_detail_place,MODE=shift))
+$(eval $(call stage,timing_shift,flow/report_timing.tcl,6_detail_place,MODE=shift,constraints/shift.sdc))
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/2_pdn.done
@@ -108,7 +110,7 @@ VIEWS := $(BUILD)/views
 VIEW_NAMES := slow fast func shift
 
 $(BUILD)/views.hash: $(BUILD)/gds.hash FORCE
-	$(call input_hash,$@,views $(VIEW_NAMES),$(BUILD)/gds.hash flow/views.tcl flow/check_views.py constraints/views.sdc)
+	$(call input_hash,$@,views $(VIEW_NAMES),$(BUILD)/gds.hash flow/views.tcl flow/check_views.py constraints/views.sdc constraints/func.sdc constraints/shift.sdc)
 
 $(BUILD)/views.done: $(BUILD)/views.hash $(BUILD)/final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)

@@ -1,8 +1,10 @@
 # Scan shift mode of tree_verifier (ps, fF)
 
-# scan_en is held high for the whole of this mode, so every scan flop takes
-# its scan input and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is an input of this mode like any other: it rises before the first
+# shift edge and falls before the capture edge, within the port budget of the
+# shift clock. It is left free, so its buffer tree to every scan flop's SE and
+# every clock gate's test enable is timed for setup, hold and slew, and the
+# functional paths are timed at the shift period too.
 
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -49,6 +51,14 @@ set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# scan_en
+# It reaches the scan flops and clock gates of both clocks, so it is timed
+# against each of them under the same budget.
+set_input_delay {*}[at_mean_arrival clk_core] -max 3000 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_fabric] -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_fabric] -min 0 -add_delay [get_ports scan_en]
 
 # Register bridge
 # The clocks stay asynchronous in shift. Chains never mix them, so only the

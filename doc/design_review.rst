@@ -5,7 +5,7 @@ Before any design work the plan was reviewed against the requirements by
 working concrete cases through it and recomputing its budgets. Every finding
 was accepted, and its fix is part of the specification. Rows R1 to R12 come
 from that review. A second review of the cache and walk rules added rows S1
-to S6. Where the RTL meets a finding by other means than the plan, the fix
+to S6, and a review of the closed layout rows C1 and C2. Where the RTL meets a finding by other means than the plan, the fix
 column describes the RTL.
 
 Bench runs are
@@ -219,3 +219,19 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        block of the node MAC.
      - ``test=registers`` (a node MAC made with another channel number
        fails)
+   * - C1
+     - ``scan_en`` was a case constant in both modes, so its buffer tree to
+       every scan flop and clock gate test enable had no setup or hold check
+       against the shift clock.
+     - medium
+     - The shift mode leaves ``scan_en`` free and gives it the shift port
+       budget against both clocks, so the tree is timed from the port like
+       any other input, and the functional paths are timed at 10 ns too.
+     - Whole sign-off run 16: worst ``scan_en`` setup +5.60 ns at SS and hold
+       +24.4 ps at FF, worst slew of the shift mode 289 ps on the tree
+       against 320 ps (``runs/16_signoff_pass.rst``)
+   * - C2
+     - Hold repair may hold about a tenth of the placed instances.
+     - medium
+     - Open at run 16: counted by stage and endpoint in run 17.
+     - --

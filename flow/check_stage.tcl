@@ -46,19 +46,14 @@ foreach query $queries {
 }
 source $platform_dir/setRC.tcl
 
-# Unconstrained endpoints
-# In shift the clock gates are held open by scan_en, which the timer takes
-# for a stopped clock, so the registers behind them are judged in the
-# functional mode only.
-if {$mode eq "func"} {
-    set report [file join $stage_dir reports $stage.check_setup.rpt]
-    file mkdir [file dirname $report]
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
-    set handle [open $report]
-    set text [string trim [read $handle]]
-    close $handle
-    if {$text ne ""} { lappend faults "timing: check_setup reports gaps (see $report)" }
-}
+# Unconstrained endpoints, in either mode
+set report [file join $stage_dir reports $stage.check_setup.$mode.rpt]
+file mkdir [file dirname $report]
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
+set handle [open $report]
+set text [string trim [read $handle]]
+close $handle
+if {$text ne ""} { lappend faults "timing: check_setup reports gaps (see $report)" }
 
 # Macros
 # Every macro is placed and fixed, lies inside the core on the manufacturing

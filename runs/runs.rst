@@ -31,6 +31,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 13 bench races           sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 14 virus walks, window    sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 15 release, clean clone   sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
+16 sign-off pass          sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -44,7 +45,10 @@ netlist (``signoff_rel``, ``signoff_p2full`` and ``signoff_p6full``), with
 hold the worst over both modes and all corners. Run 13 (``signoff_p7c``) is
 the whole sign-off run again on run 12's layout, after changes to the
 testbench only, and run 14 (``signoff_p7d``) after two more. Run 15 is
-``make signoff`` from a clean clone, which rebuilt the same layout. Utilization
+``make signoff`` from a clean clone, which rebuilt the same layout. Run 16
+(``signoff_p7f``) is the whole run on that layout again, under the locked
+limits that state the walk interval at three engines and with ``scan_en``
+timed in the shift mode, and ends in SIGNOFF PASS. Utilization
 in runs 11 and 12 is from the flow's final report.
 
 Records
@@ -77,6 +81,8 @@ Records
   and the power virus's walks in flight against the engines' load.
 * ``15_release_from_clean_clone.rst``: ``make signoff`` from a clean clone,
   and the GDS that differed only in its timestamps.
+* ``16_signoff_pass.rst``: SIGNOFF PASS on the frozen layout, and the
+  ``scan_en`` tree timed in the shift mode (review C1).
 
 Pictures
 --------
