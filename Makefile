@@ -68,18 +68,18 @@ timing: $(BUILD)/timing.done $(BUILD)/timing_shift.done
 # These stages read both corners, so their hash takes in flow/corners.tcl too.
 CORNERS := flow/corners.tcl
 
-# route_stage NAME,SCRIPT,PREVIOUS[,VARIABLES]: a stage of the layout from the
-# clock tree on
+# route_stage NAME,SCRIPT,PREVIOUS[,VARIABLES[,OTHER INPUTS]]: a stage of the
+# layout from the clock tree on
 define route_stage
 $(BUILD)/$(1).hash: $(BUILD)/$(3).hash FORCE
-	$$(call input_hash,$$@,$(1) $(4),$(BUILD)/$(3).hash $(2) $(SETTINGS) $(CORNERS) $(SDC))
+	$$(call input_hash,$$@,$(1) $(4),$(BUILD)/$(3).hash $(2) $(SETTINGS) $(CORNERS) $(SDC) $(5))
 
 $(BUILD)/$(1).done: $(BUILD)/$(1).hash $(BUILD)/$(3).done
 	$$(call layout,NETLIST=$(abspath $(BUILD)/synth/synth.v) $(4),$(2),$(BUILD)/$(1).log)
 	touch $$@
 endef
 
-$(eval $(call route_stage,7_cts,flow/cts.tcl,6_detail_place,CTS_ARGS="$(CTS_ARGS)"))
+$(eval $(call route_stage,7_cts,flow/cts.tcl,6_detail_place,CTS_ARGS="$(CTS_ARGS)",flow/scan_order.tcl))
 $(eval $(call route_stage,8_global_route,flow/global_route.tcl,7_cts))
 $(eval $(call route_stage,9_detail_route,flow/detail_route.tcl,8_global_route))
 $(eval $(call route_stage,10_eco,flow/eco.tcl,9_detail_route))
@@ -205,6 +205,13 @@ test:
 signoff: gds views
 	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl signoff/bumps.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; $(OWN_MAKE) own-checks || status=1; exit $$status
+
+# Hold buffers of the final database by the stage that added them and the
+# endpoint that they serve (runs/17_scan_order_and_hold_buffers.rst)
+.PHONY: hold-buffers
+hold-buffers: $(BUILD)/final.done
+	$(PYTHON) flow/hold_buffers.py $(BUILD)/final.def $(foreach stage,7_cts 8_global_route 10_eco,$(stage)=$(BUILD)/$(stage).def) \
+		--west 'lookup_*' 'fill_*' | tee $(BUILD)/hold_buffers.txt
 
 # Own checks
 # Each prints one CHECK line and fails on a miss or when it cannot run.

@@ -233,5 +233,8 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
    * - C2
      - Hold repair may hold about a tenth of the placed instances.
      - medium
-     - Open at run 16: counted by stage and endpoint in run 17.
-     - --
+     - Counted by stage and endpoint, 6,639 of 7,785 hold buffers served scan
+       inputs, because the chains were stitched by location before the clock
+       tree. The chains are now ordered by the built tree, and 1,248 hold
+       buffers remain, 34 of them on scan inputs.
+     - ``runs/17_scan_order_and_hold_buffers.rst``, ``make hold-buffers``

@@ -160,6 +160,11 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan chains in the order of the tree (see scan_order.tcl)
+source [file join [file dirname [info script]] scan_order.tcl]
+restitch_scan_chains
+estimate_parasitics -placement
+
 # Setup and hold repair
 # Hold is repaired at FF and setup at SS in one pass over both corners. The
 # margin covers what routing and extraction add to the placement estimates.

@@ -32,6 +32,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 14 virus walks, window    sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 15 release, clean clone   sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 16 sign-off pass          sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
+17 scan order, hold       sign-off          +31.0    0         +8.7      217        0     46,754 core, 55.6%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -48,7 +49,9 @@ testbench only, and run 14 (``signoff_p7d``) after two more. Run 15 is
 ``make signoff`` from a clean clone, which rebuilt the same layout. Run 16
 (``signoff_p7f``) is the whole run on that layout again, under the locked
 limits that state the walk interval at three engines and with ``scan_en``
-timed in the shift mode, and ends in SIGNOFF PASS. Utilization
+timed in the shift mode, and ends in SIGNOFF PASS. Run 17 (``signoff_p8``)
+orders the scan chains by the built clock tree, which takes the hold
+buffers from 7,785 to 1,248, and also ends in SIGNOFF PASS. Utilization
 in runs 11 and 12 is from the flow's final report.
 
 Records
@@ -83,6 +86,9 @@ Records
   and the GDS that differed only in its timestamps.
 * ``16_signoff_pass.rst``: SIGNOFF PASS on the frozen layout, and the
   ``scan_en`` tree timed in the shift mode (review C1).
+* ``17_scan_order_and_hold_buffers.rst``: hold buffers by stage and
+  endpoint, the scan chains in clock-tree order (review C2), and the five
+  worst setup and hold paths.
 
 Pictures
 --------

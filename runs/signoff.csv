@@ -4,16 +4,16 @@ tree_verifier,bench_hit_latency_cycles,4
 tree_verifier,bench_virus_end_ns,13645.9
 tree_verifier,bench_virus_start_ns,11373.4
 tree_verifier,bench_walk_interval_cycles,34.56
-tree_verifier,cell_area_um2,13351.5
+tree_verifier,cell_area_um2,12957.1
 tree_verifier,core_area_um2,46754.2
 tree_verifier,die_area_um2,47701.1
 tree_verifier,excepted_endpoints,36368
 tree_verifier,exceptions,13
-tree_verifier,hold_slack_ns,0.007846
+tree_verifier,hold_slack_ns,0.008721
 tree_verifier,max_delays_ns,13.409
 tree_verifier,period_ns,0.909
-tree_verifier,power_mw,86.7154
-tree_verifier,setup_slack_ns,0.034589
+tree_verifier,power_mw,86.4966
+tree_verifier,setup_slack_ns,0.030982
 tree_verifier,synth_cells,69761
 tree_verifier,timed_endpoints,92464
-tree_verifier,wire_length_um,1.12007e+06
+tree_verifier,wire_length_um,1.14233e+06
