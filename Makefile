@@ -204,7 +204,8 @@ test:
 # Every level from a clean checkout to GDS, then the whole sign-off
 signoff: gds views
 	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl signoff/bumps.toml
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; $(OWN_MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; $(OWN_MAKE) own-checks || status=1; \
+		$(OWN_MAKE) handoff || status=1; exit $$status
 
 # Hold buffers of the final database by the stage that added them and the
 # endpoint that they serve (runs/17_scan_order_and_hold_buffers.rst)
@@ -212,6 +213,29 @@ signoff: gds views
 hold-buffers: $(BUILD)/final.done
 	$(PYTHON) flow/hold_buffers.py $(BUILD)/final.def $(foreach stage,7_cts 8_global_route 10_eco,$(stage)=$(BUILD)/$(stage).def) \
 		--west 'lookup_*' 'fill_*' | tee $(BUILD)/hold_buffers.txt
+
+# Hand-off set for the SoC top
+# Every item of doc/integration.rst from the final database and the whole
+# sign-off run in SIGNOFF_OUT, with a MANIFEST of sizes. The target fails
+# when an item is missing or empty.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_NEEDS ?= $(BUILD)/views.done
+.PHONY: handoff handoff-selftest
+
+handoff: $(HANDOFF_NEEDS)
+	$(PYTHON) flow/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/handoff_ir_map.png --label "sign-off run $(notdir $(SIGNOFF_OUT))"
+	$(PYTHON) flow/handoff.py $(BUILD) $(SIGNOFF_OUT) $(HANDOFF)
+
+# The target must fail on a build folder whose GDS is missing. It runs there
+# without its prerequisites, which would build the GDS again.
+handoff-selftest: $(HANDOFF_NEEDS)
+	rm -rf $(BAD_DIR)/handoff_build $(BAD_DIR)/handoff && mkdir -p $(BAD_DIR)/handoff_build
+	for item in $(abspath $(BUILD))/*; do ln -s $$item $(BAD_DIR)/handoff_build/; done
+	rm $(BAD_DIR)/handoff_build/final.gds
+	if $(OWN_MAKE) handoff BUILD=$(BAD_DIR)/handoff_build HANDOFF=$(BAD_DIR)/handoff HANDOFF_NEEDS= > $(BAD_DIR)/handoff.log 2>&1; then \
+		echo "handoff-selftest: the target passed without the GDS"; exit 1; fi
+	grep -q '^handoff: missing or empty: tree_verifier.gds ' $(BAD_DIR)/handoff.log
+	echo "handoff-selftest: the target failed on the missing GDS, as it must"
 
 # Own checks
 # Each prints one CHECK line and fails on a miss or when it cannot run.

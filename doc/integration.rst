@@ -33,6 +33,45 @@ and bits 255:0 on its south half, with the lookup pins in the middle. The
 fill bus should be routed to the top's channel data path in that order, so
 that it does not cross itself at the boundary.
 
+Pin order
+~~~~~~~~~
+
+The die is 248.832 x 191.7 um. Each group below runs in the order given, from
+south to north on the west and east edges and from west to east on the north
+and south edges. Coordinates are the pin centres in um from the die's
+south-west corner; the abstract LEF has each pin's exact shape.
+
+============================================================ ===== ========== ===============
+Pins, in order                                               Edge  Layer      Span (um)
+============================================================ ===== ========== ===============
+``fill_data[0]`` to ``fill_data[255]``                       west  M6, M4     y 1.23 to 83.68
+``lookup_data[0]`` to ``[47]``, ``lookup_ready``,            west  M4         y 84.06 to
+``lookup_valid``, ``fill_valid``, ``fill_ready``,                             107.63
+``fill_tag[0]`` to ``[7]``
+``fill_data[256]`` to ``fill_data[511]``                     west  M4, M6     y 108.01 to
+                                                                              190.48
+``response_data[0]`` to ``[71]``, ``response_ready``,        east  M4         y 58.38 to
+``response_valid``                                                            133.31
+``fetch_data[0]`` to ``[47]``, ``fetch_ready``,              north M5         x 87.66 to 95.48
+``fetch_valid``
+``clk_core``, ``rst_core_n``                                 south M5         x 89.58, 93.56
+``clk_fabric``, ``rst_fabric_n``, ``ahb_addr[*]``,           south M5         x 184.33 to
+``ahb_rdata[*]``, ``ahb_ready``, ``ahb_readyout``,                            245.48
+``ahb_resp``, ``ahb_sel``, ``ahb_size[*]``,
+``ahb_trans[*]``, ``ahb_wdata[*]``, ``ahb_write``,
+``scan_en``, ``scan_in[0]`` to ``[15]``,
+``scan_out[0]`` to ``[15]``
+============================================================ ===== ========== ===============
+
+Bits of a bus run from bit 0 upwards, and the groups in the order of the
+table's rows and cells. West and east pins across the band between the
+macro rows are on M4, and those beside a macro row on M6, which passes over
+the macros. ``VDD`` and ``VSS`` are M9
+pins; the supply comes from bumps (Power, below).
+
+Port budgets
+~~~~~~~~~~~~
+
 The block's timing assumes that each input is driven by a ``BUFx4_ASAP7_75t_L``
 and each output loaded with 5 fF. The top owns the rest of each path and must
 meet the external delays that the block's constraints give.
@@ -47,7 +86,14 @@ south   1.0 ns         ``clk_fabric``     ``ahb_*``
 ======= ============== ================== ================================
 
 Each figure applies to inputs and outputs alike, the handshake's return
-signal included, and minimum delays are 0.
+signal included, and minimum delays are 0. The delays count from the mean
+clock arrival at the block's registers, so the clock tree's insertion delay
+below is inside the block's share. In scan shift every port, ``scan_en``
+included, has 3.0 ns against its own 10 ns clock. The block met these
+budgets with the margins of the last whole sign-off run (README), and the
+timing models carry the same paths as arcs: an input's setup arc in the
+slow model is the part of the period that the block uses after the pin, so
+a top that gives each input its external delay and no more meets it.
 
 Clocks and resets
 -----------------
@@ -57,9 +103,37 @@ them as asynchronous. In scan shift both run at 10 ns. Both clocks must run
 while either reset is asserted, because each reset acts synchronously after
 the block's own reset synchronizer.
 
+Insertion delay is the mean clock arrival at the registers' clock pins,
+from the sign-off run of the final layout (run 17 in ``runs/runs.rst``):
+
+============== ========= ========= =========
+Clock          SS        TT        FF
+============== ========= ========= =========
+``clk_core``   312.1 ps  226.7 ps  178.7 ps
+``clk_fabric`` 149.8 ps  109.0 ps  86.2 ps
+============== ========= ========= =========
+
+The ``clk_core`` registers spread over 63.4 ps at SS (300.7 to 364.2 ps), and
+the 13 macros take their clock 36 ps before the registers' mean. The top
+balances its clock tree to these figures, which the timing models also hold.
+
 The reset pins are asynchronous, active low, and may be driven from any
-source. Their minimum lengths are in the reset table of ``interface.rst``. A
-shorter pulse may be missed by the reset synchronizer. The two resets
+source. A shorter pulse than the minimum below may be missed by the reset
+synchronizer.
+
+================ ========================== ==================================================
+Reset            Minimum length             Clears
+================ ========================== ==================================================
+``rst_core_n``   16 cycles of ``clk_core``  every core register: cache slots invalid, walks
+                                            dropped, configuration to reset values, error log
+                                            cleared; the memory side's fetches in flight are
+                                            void
+``rst_fabric_n`` 8 cycles of ``clk_fabric`` the AHB slave and the fabric half of the register
+                                            bridge
+================ ========================== ==================================================
+
+The table is the reset table of ``interface.rst``, which also says what
+happens to an access that a reset meets. The two resets
 are independent, and either can be asserted alone or both together in any
 order.
 
@@ -87,6 +161,9 @@ while a fill waits for its macros.
 
 Programming
 -----------
+
+The register map, with every field and its reset value, is in
+``interface.rst`` (Registers); the AHB-Lite slave on ``clk_fabric`` serves it.
 
 After reset the verifier is disabled and every cache slot is invalid. The
 configuration registers accept writes only while the verifier is disabled
@@ -116,45 +193,70 @@ Errors are counted in ERROR_COUNT, and the last one is described by
 ERROR_LINE and ERROR_INFO. Software clears ERROR_INFO.valid by writing 1 to
 bit 31.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-``make views`` writes the views below into ``build/tree_verifier/views/``
-from the final database, after ``make gds``. Each timing model and each SDC
-is written in a layout session of its own, because with both corners loaded
-the fast model took the slow corner's clock-to-output, which would hide hold
-misses at the top. ``flow/check_views.py`` then checks that the abstract and
-both models have the same pins and that every output is faster in the fast
-model than in the slow one.
+``make handoff`` writes every hand-off item of the final database into
+``build/tree_verifier/handoff/``, after ``make signoff`` (it takes the
+parasitics, the IR files and the activity from that whole sign-off run, in
+``SIGNOFF_OUT``). ``make signoff`` ends with it. The target fails when any item
+is missing or empty, and lists the items with their sizes and SHA-256 in
+``MANIFEST``; ``make handoff-selftest`` shows it failing on a build folder
+without the GDS. Each timing model and each SDC is written in a layout session
+of its own (``make views``), because with both corners loaded the fast model
+took the slow corner's clock-to-output, which would hide hold misses at the
+top. ``flow/check_views.py`` checks that the abstract and both models have the
+same pins and that every output is faster in the fast model than in the slow
+one.
 
-============================ ==================================================
-File                         Use at the top
-============================ ==================================================
-``tree_verifier.gds``        the layout, merged into the chip's GDS
-``tree_verifier.lef``        abstract for floorplanning and routing the top,
-                             with every used layer blocked over the die
-``tree_verifier_slow.lib``   timing model at SS (setup)
-``tree_verifier_fast.lib``   timing model at FF (hold)
-``tree_verifier.v``          the routed netlist, for simulation and equivalence
-``tree_verifier.spef``       extracted parasitics, for flat timing of the top
-``tree_verifier_func.sdc``   the block's functional constraints, with the port
-                             budgets above
-``tree_verifier_shift.sdc``  the block's scan shift constraints
-============================ ==================================================
+====================================== ===============================================
+File                                   Use at the top
+====================================== ===============================================
+``tree_verifier.gds``                  the layout, merged into the chip's GDS; the
+                                       fakeram cells stay LEF abstracts
+``tree_verifier.lef``                  abstract for floorplanning and routing the top,
+                                       with every used layer blocked over the die
+``tree_verifier_slow.lib``             timing model at SS, 0.63 V, 100 C (setup)
+``tree_verifier_fast.lib``             timing model at FF (hold)
+``tree_verifier.v``                    the routed netlist, for gate-level simulation
+                                       and equivalence
+``tree_verifier_SS.spef``,             parasitics of sign-off's extraction for each
+``tree_verifier_TT.spef``,             corner, for flat timing of the top (ASAP7 has
+``tree_verifier_FF.spef``              one set of RC rules, so the three are equal)
+``tree_verifier_func.sdc``             the block's functional constraints, with the
+                                       port budgets above
+``tree_verifier_shift.sdc``            the scan shift constraints
+``tree_verifier.odb``,                 the routed database, for ECOs and for a flat
+``tree_verifier.def``                  view of the top
+``tree_verifier_ir_map.png``           the power-virus IR drop, VDD left and VSS
+                                       right, in 2 um bins
+``tree_verifier_ir_VDD.csv``,          drop in mV at every cell supply pin of each
+``tree_verifier_ir_VSS.csv``           rail (instance, pin, layer, x, y)
+``tree_verifier_virus_activity.tcl``   switching activity of every net in the
+                                       power-virus window, from which the power and
+                                       IR figures were computed
+``MANIFEST``                           size and SHA-256 of each item
+====================================== ===============================================
 
 The timing models are written from ``constraints/views.sdc``, which has the
 clocks, ``scan_en`` at 0 and the on-chip variation derates, but no drivers,
 loads, port budgets or uncertainty. A driving cell in that file would add
 its delay to every arc of the model. The top applies its own uncertainty and
-its own drivers and loads. Paths through the fakeram macros come from their
-typical-only Liberty in both models, so they are estimates.
+its own drivers and loads. The models give setup and hold arcs at each input
+and clock-to-output arcs at each output, with the clock tree's insertion
+delay inside them, so a top that times the block from the models sees the
+same budgets as the block's own constraints: what the block leaves of each
+period at its pins is what the port budgets below give the top.
 
-On the layout of run 12 the models give 260 to 586 ps from ``clk_core`` or
-``clk_fabric`` to an output at SS and 152 to 333 ps at FF, with the clock
-tree's insertion delay included.
+Estimates that rest on the fakeram models
+-----------------------------------------
 
-The routed database, the power-virus IR map and its activity file go with
-them.
+The fakeram and fakeregfile macros have a typical Liberty view only. These
+figures therefore rest on it and are estimates: every timing path into or out
+of a macro (both timing models included), the macros' power and so the
+block's power-virus power, and the IR drop that follows from it. The
+constraints give the macros 10% of on-chip variation, twice the standard
+cells' 5%, for that reason.
 
 Power
 -----
@@ -170,7 +272,12 @@ bumps on that grid and must not route signals on M8 or M9 over the block.
 
 The block's IR limit of 3% per rail at 1.25 times the power-virus power
 counts from its bumps down. Drops above the bumps, in the package and in the
-top's grid, add to it, and the chip's budget must leave room for both.
+top's grid, add to it, and the chip's budget must leave room for both. On
+the final layout the block drops 1.29% on VDD and 1.18% on VSS at the
+power-virus power of 86.5 mW (run 17), so 1.61% and 1.48% at 1.25 times that
+power: the top must leave the block at least that much of each rail's
+budget, and 3% keeps the block's margin. The drop map and the drop at every
+supply pin are in the hand-off set.
 
 Leakage
 -------
@@ -178,13 +285,50 @@ Leakage
 The chip has twelve copies of the block, so its leakage budget is shared
 between them. That is why SLVT cells are limited to at most 25% of the block's
 instances, while LVT is unrestricted. SLVT is used on the engine adders' carry
-paths, where the stage budget needs it. On the layout of run 12 the share is
-15.0% of instances (``make own-checks``).
+paths, where the stage budget needs it. On the final layout (run 17) the
+share is 12.4% of instances (9,764 of 79,001, ``make own-checks``), and
+leakage is 1.90 mW at TT, sign-off's power corner. Leakage at SS is about
+seven times that at TT.
 
 Test
 ----
 
 The block has full scan in 16 chains on ``scan_in`` and ``scan_out``, shifted
-with ``scan_en`` high. Chains 0 to 14 are clocked by ``clk_core`` and chain 15
-by ``clk_fabric``, so the top's test controller must pulse both clocks during
-shift. ``scan_en`` must be low in functional mode.
+with ``scan_en`` high. Chains 0 to 14 are clocked by ``clk_core`` and hold
+1,108 flops each (chain 14 1,107); chain 15 is clocked by ``clk_fabric`` and
+holds 137. The top's test controller must pulse both clocks during shift, at
+the 10 ns period that the shift mode was closed at. Every scan flop has an
+inverting output, so a chain of n flops delivers its data inverted n times.
+The chains follow the clock tree, so that neighbours share a leaf clock net
+(``runs/17_scan_order_and_hold_buffers.rst``); no chain mixes clocks or ends on
+a synchronizer's first stage.
+
+``scan_en`` must be low in functional mode. It reaches every scan flop and
+every clock gate's test enable (18,022 pins) through a tree of 408 buffers,
+which the shift mode times from the port, against both clocks, with 3.0 ns
+of external delay. On the final layout the tree takes about 1.1 ns at SS,
+and its worst slew, 296 ps against the 320 ps limit, is the worst of the
+shift mode. The top must change ``scan_en`` within that budget of a shift
+clock edge.
+
+Known weaknesses
+----------------
+
+* The power-virus phase keeps the engines at 97% of their peak but does not
+  touch every macro in every cycle: a fill writes both halves of one way
+  while a lookup reads one half of each other way, so the data macros are
+  enabled in 28 to 52% of its cycles, the tag macros in 71 to 82% and the walk
+  table in 11% (reads) and 9% (writes) (design review R9). Most of the macros'
+  power in that run is their Liberty clock power, so the IR figure moves
+  little with it.
+* Three of the 30 mutants in the sign-off draw and one of the 20 in control
+  logic survive the testbench; ``specification.rst`` (Verification) gives
+  each and why no port behaviour changes with it.
+* The block places 79,001 instances against the plan's estimate of 48,000,
+  at the smallest engine count that the requirements allow: the node cache
+  and the walk table came out three to five times their estimates, mostly in
+  256-way and 32-way read multiplexers.
+* The macros take their clock 36 ps before the registers rather than the
+  planned 50 ps; hold repair covers the difference.
+* Most of the remaining 1,248 hold buffers (958) sit behind the west inputs,
+  whose minimum external delay is 0.

@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Collect the hand-off set of tree_verifier into one folder.
+
+Each item is copied from the build folder or from the whole sign-off run
+whose folder is given, under the name that doc/integration.rst lists. The
+IR drop of each rail is written as text (one row a cell supply pin, with its
+drop in millivolts) from the sign-off run's voltage file. A MANIFEST lists
+every item with its size and SHA-256.
+
+The script fails, and leaves no MANIFEST, when any item is missing or empty.
+
+Usage: handoff.py BUILD_DIR SIGNOFF_DIR OUT_DIR [--volts 0.7]
+"""
+import argparse
+import csv
+import hashlib
+import os
+import shutil
+import sys
+
+NAME = "tree_verifier"
+
+
+def items(build, signoff):
+    """(hand-off name, source path or None for a generated item)"""
+    views = os.path.join(build, "views")
+    return [
+        (f"{NAME}.gds", os.path.join(build, "final.gds")),
+        (f"{NAME}.lef", os.path.join(views, f"{NAME}.lef")),
+        (f"{NAME}_slow.lib", os.path.join(views, f"{NAME}_slow.lib")),
+        (f"{NAME}_fast.lib", os.path.join(views, f"{NAME}_fast.lib")),
+        (f"{NAME}.v", os.path.join(build, "final.v")),
+        (f"{NAME}_SS.spef", os.path.join(signoff, "parasitics", "SS.spef")),
+        (f"{NAME}_TT.spef", os.path.join(signoff, "parasitics", "TT.spef")),
+        (f"{NAME}_FF.spef", os.path.join(signoff, "parasitics", "FF.spef")),
+        (f"{NAME}_func.sdc", os.path.join(views, f"{NAME}_func.sdc")),
+        (f"{NAME}_shift.sdc", os.path.join(views, f"{NAME}_shift.sdc")),
+        (f"{NAME}.odb", os.path.join(build, "final.odb")),
+        (f"{NAME}.def", os.path.join(build, "final.def")),
+        (f"{NAME}_ir_map.png", os.path.join(build, "handoff_ir_map.png")),
+        (f"{NAME}_ir_VDD.csv", None),
+        (f"{NAME}_ir_VSS.csv", None),
+        (f"{NAME}_virus_activity.tcl", os.path.join(signoff, "activity", "activity.tcl")),
+    ]
+
+
+def drop_text(source, target, supply):
+    """Write instance, pin, layer, x, y and drop (mV) of every supply pin."""
+    rows = 0
+    with open(source) as handle, open(target, "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["instance", "pin", "layer", "x_um", "y_um", "drop_mV"])
+        for row in csv.DictReader(handle):
+            volts = float(row["Voltage"])
+            drop = supply - volts if supply > 0 else volts
+            writer.writerow([row["Instance"], row["Terminal"], row["Layer"], row["X location"],
+                             row["Y location"], f"{drop * 1000.0:.3f}"])
+            rows += 1
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("build")
+    parser.add_argument("signoff")
+    parser.add_argument("out")
+    parser.add_argument("--volts", type=float, default=0.7)
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    manifest = os.path.join(args.out, "MANIFEST")
+    if os.path.exists(manifest):
+        os.remove(manifest)
+    missing = []
+    for name, source in items(args.build, args.signoff):
+        target = os.path.join(args.out, name)
+        if os.path.exists(target):
+            os.remove(target)
+        if source is None:
+            rail = name.rsplit("_", 1)[1].split(".")[0]
+            voltages = os.path.join(args.signoff, "ir", f"{rail}.voltage.csv")
+            if not os.path.isfile(voltages) or os.path.getsize(voltages) == 0:
+                missing.append(f"{name} (no {voltages})")
+                continue
+            if drop_text(voltages, target, args.volts if rail == "VDD" else 0.0) == 0:
+                missing.append(f"{name} (no rows in {voltages})")
+            continue
+        if not os.path.isfile(source) or os.path.getsize(source) == 0:
+            missing.append(f"{name} (from {source})")
+            continue
+        shutil.copyfile(source, target)
+
+    lines = []
+    for name, _ in items(args.build, args.signoff):
+        target = os.path.join(args.out, name)
+        if not os.path.isfile(target) or os.path.getsize(target) == 0:
+            if not any(entry.startswith(name + " ") for entry in missing):
+                missing.append(f"{name} (empty after copying)")
+            continue
+        digest = hashlib.sha256()
+        with open(target, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        lines.append(f"{name}\t{os.path.getsize(target)}\t{digest.hexdigest()}")
+
+    if missing:
+        for entry in missing:
+            print(f"handoff: missing or empty: {entry}")
+        print(f"HANDOFF FAIL {len(missing)} of {len(items(args.build, args.signoff))} items missing or empty")
+        return 1
+    with open(manifest, "w") as handle:
+        handle.write("# name\tbytes\tsha256, written by flow/handoff.py\n")
+        handle.write("\n".join(lines) + "\n")
+    for line in lines:
+        name, size, _ = line.split("\t")
+        print(f"handoff: {name} {int(size):,} bytes")
+    print(f"HANDOFF PASS {len(lines)} items in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
