@@ -246,7 +246,10 @@ its own drivers and loads. The models give setup and hold arcs at each input
 and clock-to-output arcs at each output, with the clock tree's insertion
 delay inside them, so a top that times the block from the models sees the
 same budgets as the block's own constraints: what the block leaves of each
-period at its pins is what the port budgets below give the top.
+period at its pins is what the port budgets above give the top. On the
+release layout (run 18) the slow model gives 251 to 628 ps from a clock pin
+to an output and the fast model 149 to 347 ps, with the insertion delay
+inside.
 
 Estimates that rest on the fakeram models
 -----------------------------------------

@@ -33,6 +33,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 15 release, clean clone   sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 16 sign-off pass          sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 17 scan order, hold       sign-off          +31.0    0         +8.7      217        0     46,754 core, 55.6%
+18 release 1.0            sign-off          +31.0    0         +8.7      217        0     46,754 core, 55.6%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -51,7 +52,9 @@ testbench only, and run 14 (``signoff_p7d``) after two more. Run 15 is
 limits that state the walk interval at three engines and with ``scan_en``
 timed in the shift mode, and ends in SIGNOFF PASS. Run 17 (``signoff_p8``)
 orders the scan chains by the built clock tree, which takes the hold
-buffers from 7,785 to 1,248, and also ends in SIGNOFF PASS. Utilization
+buffers from 7,785 to 1,248, and also ends in SIGNOFF PASS. Run 18 is the
+release run: ``make signoff`` and ``signoff run --release`` on a fresh clone
+of commit 0548daa, which rebuilt run 17's layout byte for byte. Utilization
 in runs 11 and 12 is from the flow's final report.
 
 Records
@@ -89,6 +92,8 @@ Records
 * ``17_scan_order_and_hold_buffers.rst``: hold buffers by stage and
   endpoint, the scan chains in clock-tree order (review C2), and the five
   worst setup and hold paths.
+* ``18_release_1_0.rst``: the release run of 1.0, its figures against runs
+  16 and 17, and the hand-off set with its sizes.
 
 Pictures
 --------
