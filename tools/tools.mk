@@ -38,6 +38,18 @@ define eq_prepare
 	sed "s|@LIBERTY@|$(eq_lib_list)|" tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
 endef
 
+# Equivalence of a layout netlist with a synthesized one, for an ECO: the
+# reference is written from the synthesized netlist, and synthesis hints,
+# which relate that netlist to the RTL, are left out of the job.
+define eq_prepare_netlists
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs/lib
+	for lib in $(EQ_LIBS); do case $$lib in *.gz) gunzip -c $$lib > $(EQ_DIR)/inputs/lib/$$(basename $${lib%.gz});; *) cp $$lib $(EQ_DIR)/inputs/lib/;; esac; done
+	gatesyn ref --top tree_verifier $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+		-o $(EQ_DIR)/inputs/reference.v $(1) > $(EQ_DIR)/reference.log 2>&1
+	$(PYTHON) tools/remove_outputs.py $(2) $(EQ_DIR)/inputs/netlist.v scan_out
+	sed -e "s|@LIBERTY@|$(eq_lib_list)|" -e "/^hints:/d" tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+endef
+
 eq_run = cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1
 
 # Simulation of the project's own checks: FILE_LIST,LOG
