@@ -153,14 +153,14 @@ address bits [1:0] = 0). Other sizes, unmapped addresses, and any access
 while the core is in reset get a two-cycle ERROR response. A core register
 access crosses the register bridge and is answered after a number of wait
 states. Configuration registers (marked C) accept writes only while
-CONTROL.enable is 0 and STATUS.idle is 1; a write at any other time gets
-ERROR and leaves the register unchanged.
+CONTROL.enable is 0, STATUS.idle is 1 and CONTROL.lock is 0. A write at any
+other time gets ERROR and leaves the register unchanged.
 
-======= ============= ==== ===== ==========================================================
+======= ============= ==== ===== =========================================================================
 Offset  Name          Acc  Reset Fields
-======= ============= ==== ===== ==========================================================
+======= ============= ==== ===== =========================================================================
 0x000   ID            R    fixed 0x4B495456
-0x004   CONTROL       RW   0     [0] enable, [1] invalidate (write 1, reads 0)
+0x004   CONTROL       RW   0     [0] enable, [1] invalidate (write 1, reads 0), [2] lock (write 1 sets it)
 0x008   STATUS        R    --    [0] idle, [1] enable, [13:8] walks in use
 0x00C   DEPTH         RW C 8     [3:0] tree depth 1 to 8; 0 and above 8 get ERROR
 0x010   TREE_BASE_LO  RW C 0     line address [31:0] of the tree
@@ -171,14 +171,40 @@ Offset  Name          Acc  Reset Fields
 0x028   ERROR_INFO    RW   0     [7:0] line [39:32], [15:8] status, [31] valid; write 1 to [31] clears it
 0x100   KEY0..KEY15   W C  0     key word j at 0x100 + 4j; reads return 0
 0x140   ROOT          RW C 0     root counter k: [31:0] at 0x140 + 8k, [55:32] in [23:0] at 0x144 + 8k
-======= ============= ==== ===== ==========================================================
+======= ============= ==== ===== =========================================================================
 
 Invalidate (CONTROL[1]) follows the same rule as a configuration write: it
-is refused with ERROR unless the verifier is disabled and idle. It returns
+is refused with ERROR unless the verifier is disabled, idle and unlocked. It returns
 every slot to invalid. Disabling while walks are in flight lets them finish,
 and STATUS.idle rises when the last one has answered. STATUS.idle is 1 when no
 lookup is in the pipeline, no walk is in use, no node is being hashed and no
 fetch is outstanding.
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+CONTROL[2] is the configuration lock, present from release 1.1 (release 1.0
+has no lock, and the bit reads 0 there). Boot firmware loads the key, root
+counters, depth, tree base and channel, then sets the lock, so that no other
+fabric master can reload them.
+
+* A CONTROL write with bit 2 set sets the lock, whether the verifier is
+  enabled or not. Writing 0 to bit 2 leaves it as it is.
+* Only ``rst_core_n`` clears the lock, together with the key, root counters
+  and the rest of the configuration. ``rst_fabric_n`` alone leaves it set.
+* CONTROL reads return the lock in bit 2.
+* While the lock is 1, every configuration write (KEY0 to KEY15, ROOT,
+  DEPTH, TREE_BASE_LO, TREE_BASE_HI, CHANNEL) and every invalidate is
+  refused with ERROR and changes nothing, even while the verifier is disabled
+  and idle. CONTROL.enable can still be set and cleared.
+* A write is judged against the lock as it was before the write. From
+  disabled, idle and unlocked, CONTROL = 0x7 invalidates, enables one cycle
+  later and locks. Once locked, a CONTROL write with bit 1 set is refused
+  whole, so neither enable nor the lock changes with it.
+
+The key is write-only, so a locked block keeps verifying under the key that
+was loaded before the lock. A CONTROL write that is refused for another
+reason (bit 1 set while enabled or busy) does not set the lock either.
 
 Reserved bits read 0 and are ignored on write. Writes to the read-only registers (ID, STATUS, ERROR_COUNT, ERROR_LINE) are
 ignored and answered OKAY. The DEPTH range check looks at bits [3:0] only.
@@ -229,8 +255,11 @@ follows.
 * A lookup that reaches the tag compare after CONTROL.enable has been
   cleared answers DISABLED. Walks already in flight finish and answer
   normally.
-* A configuration write or invalidate while the verifier is enabled or busy
-  is refused with ERROR and changes nothing.
+* A configuration write or invalidate while the verifier is enabled, busy
+  or locked is refused with ERROR and changes nothing.
+* A CONTROL write that sets the lock and a configuration write that follows
+  it are performed in the order that the bridge presents them, one at a
+  time, so the later write is judged against the set lock.
 * A register read that meets an error being logged returns the value from
   before or after it, which one is free.
 
@@ -241,7 +270,8 @@ Resets
 Reset           Minimum length                 Effect
 =============== ============================== ====================================================
 rst_core_n      16 cycles of clk_core          every core register: cache slots invalid, walks dropped,
-                                               configuration to reset values, error log cleared
+                                               configuration to reset values, lock cleared,
+                                               error log cleared
 rst_fabric_n    8 cycles of clk_fabric         AHB slave and the fabric half of the bridge
 =============== ============================== ====================================================
 
@@ -252,4 +282,7 @@ ends. A core reset alone drops every walk, and lookups accepted before it
 get no answer. A fabric reset alone drops the transfer that its side of the
 bridge holds. A write that the core side had already taken completes, and
 otherwise it is not performed. The core never performs a partial or
-corrupted write.
+corrupted write. A fabric reset alone leaves the configuration and the lock
+as they are. A core reset in any cycle of a locking CONTROL write leaves the
+block unlocked with its configuration at reset values: the write is either
+performed and then cleared by the reset, or answered with ERROR.

@@ -541,6 +541,38 @@ fall before it accepts an access. While the AHB slave sees the core's flag it
 answers core register accesses with ERROR, and while the bridge recovers it
 holds an access in wait states.
 
+Configuration lock
+------------------
+
+Release 1.1 adds a lock to the control registers, for boot firmware that
+must keep other fabric masters from loading their own key and root counters.
+Release 1.0 accepts a configuration write from any master whenever the
+verifier is disabled and idle. With 1.1, firmware loads the configuration and
+writes CONTROL = 0x7 (invalidate, enable, lock), and from then on only
+CONTROL.enable can change until the next core reset.
+
+The lock is one flop in the core domain, beside the enable flop. It enters
+the write rule as a third condition, so a configuration write or invalidate
+is accepted only while the verifier is disabled, idle and unlocked. Every
+access is judged with the lock as it stood before it, and the bridge presents
+one access at a time, so a write that follows a locking write in the AHB
+order always sees the lock set. The lock is set only by an accepted CONTROL
+write with bit 2 set, so a CONTROL write that is refused (invalidate while
+enabled, busy or locked) leaves it clear. Only the synchronized core reset
+clears it. The fabric half of the bridge holds no copy, so a fabric reset
+cannot touch it.
+
+A core reset clears the lock together with the key and root counters, so a
+block that has just left a core reset can be loaded by whichever master
+reaches it first. The SoC must assert ``rst_core_n`` only in a sequence in
+which boot firmware loads the configuration and locks again before any other
+master is granted the AHB port (doc/integration.rst, Resets). This rule is
+design review E1.
+
+The change was made as an ECO on the routed database of release 1.0
+(``eco/``). The RTL of 1.0 stays in ``rtl/``, and the ECO's patch makes the
+1.1 RTL from a copy of it.
+
 Resets
 ------
 
@@ -554,7 +586,7 @@ reset, so outputs only switch on their clock edge, and no port accepts a
 transfer while the logic behind it is in reset.
 
 A core reset alone clears the cache, the walks, the engines, the pipelines,
-the configuration and the error log. Lookups accepted before it get no answer.
+the configuration, the configuration lock (1.1) and the error log. Lookups accepted before it get no answer.
 The memory side is reset by the same pin and discards the fetches in flight,
 so no fill of an old walk can land in a reused slot. The AHB side does not hang
 on a core reset. An access that the bridge was carrying is answered with
