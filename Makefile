@@ -7,14 +7,36 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 NUM_ENGINES ?= 3
-BUILD ?= build/tree_verifier
-RTL := $(sort $(wildcard rtl/*.v))
 SETTINGS := flow/settings.tcl
 # The layout reads the functional constraints only; the shift mode's are read
 # by its timing report and by sign-off.
 SDC := constraints/func.sdc
-SIGNOFF_CONFIG := signoff/tree_verifier.toml
 PYTHON ?= python3
+
+# Levels
+# LEVEL=base builds release 1.0 from rtl/ and flow/. LEVEL=eco1 builds
+# release 1.1: the patches in eco/ applied to a copy of rtl/ and tb/, and
+# the ECO stages on the final database of release 1.0, which must be built
+# first.
+LEVEL ?= base
+BASE_BUILD := build/tree_verifier
+BASE_RTL := $(sort $(wildcard rtl/*.v))
+ifeq ($(LEVEL),base)
+BUILD ?= $(BASE_BUILD)
+RTL := $(BASE_RTL)
+SIGNOFF_CONFIG := signoff/tree_verifier.toml
+SIGNOFF_OUT ?= build/signoff/tree_verifier
+OWN_DIR := build/ownchecks
+else ifeq ($(LEVEL),eco1)
+BUILD ?= build/tree_verifier_eco1
+ECO_SOURCES := $(BUILD)/src
+RTL := $(addprefix $(ECO_SOURCES)/,$(BASE_RTL))
+SIGNOFF_CONFIG := signoff/tree_verifier_eco1.toml
+SIGNOFF_OUT ?= build/signoff/tree_verifier_eco1
+OWN_DIR := build/ownchecks_eco1
+else
+$(error LEVEL is base or eco1, not $(LEVEL))
+endif
 
 .PHONY: all synth floorplan place timing ci-flow equivalence early floorplan-check floorplan-check-selftest pictures pictures-routed ir-map clean FORCE
 
@@ -50,6 +72,7 @@ $(BUILD)/$(1).done: $(BUILD)/$(1).hash $(BUILD)/$(3).done
 	touch $$@
 endef
 
+ifeq ($(LEVEL),base)
 $(eval $(call stage,1_floorplan,flow/floorplan.tcl,synth))
 $(eval $(call stage,2_pdn,flow/pdn.tcl,1_floorplan))
 $(eval $(call stage,3_scan,flow/scan_insert.tcl,2_pdn))
@@ -84,6 +107,52 @@ $(eval $(call route_stage,8_global_route,flow/global_route.tcl,7_cts))
 $(eval $(call route_stage,9_detail_route,flow/detail_route.tcl,8_global_route))
 $(eval $(call route_stage,10_eco,flow/eco.tcl,9_detail_route))
 $(eval $(call route_stage,final,flow/finish.tcl,10_eco))
+endif
+
+# ECO 1 of release 1.1
+# The sources are the patched copies. The logic stage patches release 1.0's
+# final database, whose netlist must then prove equal to the synthesized
+# 1.1 netlist before the layout stage places and routes the change.
+ifeq ($(LEVEL),eco1)
+ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch
+TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/macros/*.v))
+
+$(BUILD)/sources.hash: FORCE
+	$(call input_hash,$@,sources,$(BASE_RTL) $(TB_FILES) $(ECO_PATCHES))
+
+$(BUILD)/sources.done: $(BUILD)/sources.hash
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch; done
+	touch $@
+
+$(BUILD)/synth.hash: $(BUILD)/sources.done
+
+$(BUILD)/eco1_logic.hash: $(BASE_BUILD)/final.hash FORCE
+	$(call input_hash,$@,eco1_logic,$(BASE_BUILD)/final.hash eco/eco1_logic.tcl eco/eco1_patch.tcl $(SETTINGS))
+
+$(BUILD)/eco1_logic.done: $(BUILD)/eco1_logic.hash $(BASE_BUILD)/final.done
+	$(call layout,BASE_DIR=$(abspath $(BASE_BUILD)),eco/eco1_logic.tcl,$(BUILD)/eco1_logic.log)
+	touch $@
+
+$(BUILD)/eco1_equivalence.done: $(BUILD)/eco1_logic.done $(BUILD)/synth.done
+	$(call eq_prepare_netlists,$(BUILD)/synth.v,$(BUILD)/eco1_logic.v)
+	$(eq_run)
+	touch $@
+
+$(BUILD)/final.hash: $(BUILD)/eco1_logic.hash FORCE
+	$(call input_hash,$@,final eco1,$(BUILD)/eco1_logic.hash eco/eco1_layout.tcl eco/eco1_patch.tcl $(SETTINGS) $(CORNERS) $(SDC))
+
+$(BUILD)/final.done: $(BUILD)/final.hash $(BUILD)/eco1_equivalence.done
+	ln -sfn $(abspath $(BASE_BUILD))/final.odb $(BUILD)/base.odb
+	$(call layout,,eco/eco1_layout.tcl,$(BUILD)/final.log)
+	$(PYTHON) eco/rerouted_nets.py $(BASE_BUILD)/final.def $(BUILD)/final.def $(BUILD)/reports/eco1/routed_nets.txt \
+		$(BUILD)/reports/eco1/rerouted.txt
+	touch $@
+
+.PHONY: sources
+sources: $(BUILD)/sources.done
+endif
 
 # GDS
 # The fakeram and fakeregfile macros ship without GDS and keep their LEF
@@ -143,10 +212,16 @@ equivalence: $(BUILD)/5_scan_stitch.done
 	$(call eq_prepare,$(EQ_NETLIST))
 	$(eq_run)
 
-# Constraints and taps before routing, on the placed DEF
+# Constraints and taps before routing, on the placed DEF, or for the ECO
+# level, whose layout CI does not build, on its synthesized netlist
+ifeq ($(LEVEL),base)
 EARLY_DEF ?= $(BUILD)/5_scan_stitch.def
 early: $(BUILD)/5_scan_stitch.done
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+else
+early: $(BUILD)/synth.done
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth.v
+endif
 
 # Floorplan and scan targets
 CHECK_STAGE ?= 6_detail_place
@@ -164,11 +239,19 @@ floorplan-check-selftest: $(BUILD)/5_scan_stitch.done
 	echo "floorplan-check-selftest: the check failed the broken floorplan on its orientation, as it must"
 
 # Pictures of the placed layout (open tools only)
-pictures: $(BUILD)/6_detail_place.done
+# Release 1.0 draws its detailed placement and release 1.1 its final DEF,
+# without fill.
+ifeq ($(LEVEL),base)
+PICTURE_STAGE := 6_detail_place
+else
+PICTURE_STAGE := final
+endif
+pictures: $(BUILD)/$(PICTURE_STAGE).done
 	mkdir -p runs/img
-	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(abspath $(BUILD)) IMAGE_DIR=$(abspath runs/img) \
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(abspath $(BUILD)) IMAGE_DIR=$(abspath runs/img) DEF=$(abspath $(BUILD)/$(PICTURE_STAGE).def) \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	$(PYTHON) flow/density_map.py --stamp runs/img/placed.png "generated by flow/picture.tcl from the detailed placement"
+	convert runs/img/placed.png -colors 64 runs/img/placed.png
+	$(PYTHON) flow/density_map.py --stamp runs/img/placed.png "generated by flow/picture.tcl from $(BUILD)/$(PICTURE_STAGE).def"
 	$(PYTHON) flow/density_map.py $(BUILD)/reports/placement_density.csv runs/img/placement_density.png
 	convert runs/img/placed.png -resize 480x -colors 64 runs/img/layout_small.png
 
@@ -179,6 +262,16 @@ pictures-routed: $(BUILD)/final.done
 		openroad -no_splash -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
 	convert $(BUILD)/routed.png -resize 800x -colors 128 runs/img/routed.png
 	$(PYTHON) flow/density_map.py --stamp runs/img/routed.png "generated by flow/picture_routed.tcl from the final DEF"
+
+# Picture of the placement with its units in colour (open tools only)
+UNITS_DEF ?= $(BUILD)/final.def
+UNITS_LABEL ?= placement of tree_verifier ($(notdir $(UNITS_DEF))), units in colour
+.PHONY: pictures-units
+pictures-units:
+	mkdir -p runs/img $(BUILD)/reports
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(UNITS_DEF)) UNITS_CSV=$(abspath $(BUILD)/reports/units.csv) \
+		openroad -no_splash -exit flow/picture_units.tcl > $(BUILD)/picture_units.log 2>&1
+	$(PYTHON) flow/picture_units.py $(BUILD)/reports/units.csv runs/img/units.png --label "$(UNITS_LABEL)"
 
 ir-map:
 	$(PYTHON) flow/ir_map.py $(SIGNOFF_OUT)/ir runs/img/ir_map.png --label "$(IR_LABEL)"
@@ -195,17 +288,28 @@ cases:
 	$(PYTHON) model/test_tree_model.py
 	$(PYTHON) model/make_cases.py
 
-# The test command: lock, design and the bench's runs on the RTL
+# The test command: lock, design and the bench's runs on the RTL of both
+# releases, with coverage and mutants on release 1.0
 test:
 	$(PYTHON) model/test_tree_model.py
 	$(PYTHON) model/make_cases.py --check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	signoff run signoff/tree_verifier.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
+	$(OWN_MAKE) sources LEVEL=eco1
+	signoff run signoff/tree_verifier_eco1.toml --only lock,design,bench --out build/signoff/test_eco1
 
 # Every level from a clean checkout to GDS, then the whole sign-off
-signoff: gds views
+# Release 1.0 first, because ECO 1 starts from its final database. A level
+# that fails still lets the next one run, and the target fails at the end.
+.PHONY: signoff-level
+signoff:
+	status=0; $(OWN_MAKE) signoff-level LEVEL=base || status=1; \
+		$(OWN_MAKE) signoff-level LEVEL=eco1 || status=1; exit $$status
+
+signoff-level: gds views
 	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl signoff/bumps.toml
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; $(OWN_MAKE) own-checks || status=1; \
-		$(OWN_MAKE) handoff || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
+		$(OWN_MAKE) own-checks LEVEL=$(LEVEL) || status=1; \
+		$(OWN_MAKE) handoff LEVEL=$(LEVEL) || status=1; exit $$status
 
 # Hold buffers of the final database by the stage that added them and the
 # endpoint that they serve (runs/17_scan_order_and_hold_buffers.rst)
@@ -240,8 +344,6 @@ handoff-selftest: $(HANDOFF_NEEDS)
 # Own checks
 # Each prints one CHECK line and fails on a miss or when it cannot run.
 # They judge what the sign-off command does not measure.
-OWN_DIR := build/ownchecks
-SIGNOFF_OUT ?= build/signoff/tree_verifier
 OWN_CHECKS := slvt_share clock_skew utilization bench_figures scan_shift four_state
 OWN_CELLS := $(OWN_DIR)/cells.v
 KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
