@@ -10,11 +10,22 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach master {fakeram7_64x256 fakeram7_64x28 fakeregfile_32x46} {
     read_lef $platform_dir/lef/$master.lef
 }
-read_def $stage_dir/6_detail_place.def
+if {[info exists ::env(DEF)]} {
+    read_def $::env(DEF)
+} else {
+    read_def $stage_dir/6_detail_place.def
+}
 
 # Layout
-# The supply straps and their pins would hide the cells, so this session
-# drops them.
+# The supply straps and their pins would hide the cells, and on a final DEF
+# so would the fill and the signal wires, so this session drops them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
+foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 foreach name {VDD VSS} {
     set net [[ord::get_db_block] findNet $name]
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
