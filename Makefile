@@ -368,6 +368,10 @@ own-check-clock_skew:
 	status=0; $(call layout,SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef,signoff/checks/clock_skew.tcl,$(OWN_DIR)/clock_skew.log) || status=$$?; \
 		$(OWN_RESULT) clock_skew $(OWN_DIR)/clock_skew.log $$status
 
+# The ECO level keeps release 1.0's floorplan, whose stage it reads.
+ifeq ($(LEVEL),eco1)
+own-check-utilization: BUILD := $(BASE_BUILD)
+endif
 own-check-utilization:
 	mkdir -p $(OWN_DIR)
 	status=0; $(call layout,,signoff/checks/utilization.tcl,$(OWN_DIR)/utilization.log) || status=$$?; \

@@ -17,3 +17,21 @@ tree_verifier,setup_slack_ns,0.030982
 tree_verifier,synth_cells,69761
 tree_verifier,timed_endpoints,92464
 tree_verifier,wire_length_um,1.14233e+06
+tree_verifier_eco1,bench_cycles,15416
+tree_verifier_eco1,bench_hit_latency_cycles,4
+tree_verifier_eco1,bench_virus_end_ns,13645.9
+tree_verifier_eco1,bench_virus_start_ns,11373.4
+tree_verifier_eco1,bench_walk_interval_cycles,34.56
+tree_verifier_eco1,cell_area_um2,12958.1
+tree_verifier_eco1,core_area_um2,46754.2
+tree_verifier_eco1,die_area_um2,47701.1
+tree_verifier_eco1,excepted_endpoints,36370
+tree_verifier_eco1,exceptions,13
+tree_verifier_eco1,hold_slack_ns,0.008991
+tree_verifier_eco1,max_delays_ns,13.409
+tree_verifier_eco1,period_ns,0.909
+tree_verifier_eco1,power_mw,86.4996
+tree_verifier_eco1,setup_slack_ns,0.030982
+tree_verifier_eco1,synth_cells,69982
+tree_verifier_eco1,timed_endpoints,92469
+tree_verifier_eco1,wire_length_um,1.14247e+06
