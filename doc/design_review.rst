@@ -5,7 +5,8 @@ Before any design work the plan was reviewed against the requirements by
 working concrete cases through it and recomputing its budgets. Every finding
 was accepted, and its fix is part of the specification. Rows R1 to R12 come
 from that review. A second review of the cache and walk rules added rows S1
-to S6, and a review of the closed layout rows C1 and C2. Where the RTL meets a finding by other means than the plan, the fix
+to S6, a review of the closed layout rows C1 and C2, and the review of
+ECO 1 (the configuration lock of release 1.1) rows E1 to E4. Where the RTL meets a finding by other means than the plan, the fix
 column describes the RTL.
 
 Bench runs are
@@ -238,3 +239,42 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        tree. The chains are now ordered by the built tree, and 1,248 hold
        buffers remain, 34 of them on scan inputs.
      - ``runs/17_scan_order_and_hold_buffers.rst``, ``make hold-buffers``
+   * - E1
+     - A core reset alone clears the lock with the key and root counters, and
+       a master that polls the AHB port can then load its own configuration
+       and lock before boot firmware does.
+     - medium
+     - No lock survives the core reset, because it would keep a stale key in
+       force. The integration notes require the SoC to assert ``rst_core_n``
+       only in a sequence in which boot firmware loads and locks again before
+       any other master is granted the AHB port. The bench resets the core
+       in each cycle of a locking CONTROL write and finds the block unlocked
+       with its configuration at reset values every time.
+     - ``doc/integration.rst`` (Clocks and resets); ``test=lock``
+   * - E2
+     - Removing and restoring all fill would delete and recreate about
+       626,000 fill instances of release 1.0 under the placement keep.
+     - medium
+     - Fill is removed only in a window of 5.4 x 2.16 um beside the control
+       registers, found by the ECO stage where the fill leaves room for the
+       new cells, and refilled after routing. The stage fails if new fill
+       lands outside the window or a cell of release 1.0 moves.
+     - Run 19: 119 fill cells out and 85 back in the window, frozen
+       placement 0 changes, ``cells_moved`` 0
+   * - E3
+     - Repair after the reroute leaves the nets that it adds unrouted.
+     - low
+     - Repair runs first on estimated wires, then the changed nets are
+       routed. A second repair on the extracted wires, if needed, is routed
+       in one more round, and the stage fails on any net of two or more pins
+       without wires.
+     - Run 19: the second round put two hold buffers on the lock flop's scan
+       input and routed their nets; sign-off ``routing`` passes
+   * - E4
+     - A release 1.0 run that wrote CONTROL bit 2 would lock release 1.1 and
+       then fail on a refused configuration write.
+     - low
+     - No 1.0 run writes CONTROL bit 2, which is reserved there, and every
+       1.0 run passes unchanged on the 1.1 RTL.
+     - Sign-off bench of ``tree_verifier_eco1``: the twelve 1.0 runs and
+       ``test=lock``

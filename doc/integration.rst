@@ -11,6 +11,31 @@ The ports, handshakes, status codes and registers are specified in
 ``interface.rst``, and the design itself in ``specification.rst``. These notes
 cover what the top must provide and what it gets.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, a configuration lock in
+CONTROL[2]. For the SoC top three things change:
+
+* The register map has CONTROL[2], the lock (``interface.rst``,
+  Configuration lock). Release 1.0 reads 0 there and ignores a write.
+* Boot firmware loads the configuration and then writes CONTROL = 0x7, which
+  invalidates, enables one cycle later and locks (Programming, below).
+* ``rst_core_n`` clears the lock, so the SoC must assert it only in a
+  sequence in which boot firmware reloads and locks before any other master
+  is granted the AHB port (Clocks and resets, below).
+
+The pins, their order and shapes, the outline and the power grid are those
+of release 1.0, and the abstract LEF of 1.1 equals 1.0's byte for byte. The
+lock added a flop, four gates and two hold buffers beside the control
+registers, inside a window of fill, so no pin and no obstruction of the
+abstract moved. In the timing models the area grows by 1 um2, almost every
+value moves by 0.01 ps or less, and the arcs of ``response_data[6]`` and
+``[9]`` move by up to 1.1 ps. Those registers' clock gate hangs on
+``clknet_leaf_140_clk_core``, one of the nets that the router routed again
+beside the change. The scan chains are those of 1.0 with the lock flop in
+chain 14, so chains 0 to 14 now hold 1,108 flops each.
+
 Ports and edges
 ---------------
 
@@ -104,7 +129,8 @@ while either reset is asserted, because each reset acts synchronously after
 the block's own reset synchronizer.
 
 Insertion delay is the mean clock arrival at the registers' clock pins,
-from the sign-off run of the final layout (run 17 in ``runs/runs.rst``):
+from the sign-off runs of the final layouts (run 17 for release 1.0 and run
+19 for 1.1 in ``runs/runs.rst``, equal to 0.1 ps):
 
 ============== ========= ========= =========
 Clock          SS        TT        FF
@@ -137,6 +163,15 @@ happens to an access that a reset meets. The two resets
 are independent, and either can be asserted alone or both together in any
 order.
 
+In release 1.1 ``rst_core_n`` also clears the configuration lock, together
+with the key and root counters, while ``rst_fabric_n`` leaves both as they
+are. A block that has just left a core reset can be loaded and locked by
+whichever master reaches its register port first. The SoC must therefore
+assert ``rst_core_n`` only in a sequence in which boot firmware loads the
+configuration and locks again before any other master is granted the AHB
+port, for example by holding the other masters off the fabric until boot
+firmware has written CONTROL = 0x7 (design review E1).
+
 The core reset also resets the memory side of the fetch and fill links, as
 the next section describes, so ``rst_core_n`` of each copy and the reset of
 its channel's fetch logic must come from the same source.
@@ -165,9 +200,10 @@ Programming
 The register map, with every field and its reset value, is in
 ``interface.rst`` (Registers); the AHB-Lite slave on ``clk_fabric`` serves it.
 
-After reset the verifier is disabled and every cache slot is invalid. The
-configuration registers accept writes only while the verifier is disabled
-and idle, so the sequence below starts from that state.
+After reset the verifier is disabled and unlocked, and every cache slot is
+invalid. The configuration registers accept writes only while the verifier
+is disabled, idle and unlocked, so the sequence below starts from that
+state.
 
 ==== ========================================= ===================================
 Step Register                                  Notes
@@ -177,14 +213,18 @@ Step Register                                  Notes
 3    ROOT, counters 0 to 7                     two words a counter
 4    DEPTH                                     1 to 8
 5    TREE_BASE_LO, TREE_BASE_HI                line address of the tree
-6    CONTROL, invalidate                       drops every cached node
-7    CONTROL, enable                           lookups are served from here on
+6    CONTROL = 0x7                             invalidate, enable one cycle
+                                               later, and lock (release 1.1)
 ==== ========================================= ===================================
 
-Invalidate and enable should be separate writes, invalidate first. To change
-the configuration later, for example new root counters, clear CONTROL.enable,
+On release 1.0, which has no lock, step 6 is CONTROL = 0x3, or an
+invalidate and then an enable as separate writes. Once locked, only
+CONTROL.enable can change until the next core reset, and every configuration
+write and invalidate answers ERROR. To change the configuration of an
+unlocked block later, for example new root counters, clear CONTROL.enable,
 wait until STATUS.idle reads 1 (walks in flight finish first), and repeat the
-sequence from the step that changes. Lookups that reach the block while it is
+sequence from the step that changes. A locked block needs a core reset and
+the whole sequence. Lookups that reach the block while it is
 disabled answer DISABLED. Every channel must get its own channel number even
 when the copies share one key, because the channel number is what keeps a
 node of one channel from verifying in another.
@@ -197,7 +237,9 @@ Hand-off set
 ------------
 
 ``make handoff`` writes every hand-off item of the final database into
-``build/tree_verifier/handoff/``, after ``make signoff`` (it takes the
+``build/tree_verifier/handoff/`` for release 1.0, and ``make handoff
+LEVEL=eco1`` into ``build/tree_verifier_eco1/handoff/`` for release 1.1,
+with the same file names, after ``make signoff`` (it takes the
 parasitics, the IR files and the activity from that whole sign-off run, in
 ``SIGNOFF_OUT``). ``make signoff`` ends with it. The target fails when any item
 is missing or empty, and lists the items with their sizes and SHA-256 in

@@ -34,6 +34,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 16 sign-off pass          sign-off          +34.6    0         +7.8      223        0     46,754 core, 56.5%
 17 scan order, hold       sign-off          +31.0    0         +8.7      217        0     46,754 core, 55.6%
 18 release 1.0            sign-off          +31.0    0         +8.7      217        0     46,754 core, 55.6%
+19 ECO 1, lock (1.1)      sign-off          +31.0    0         +9.0      --         0     46,754 core, 55.6%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -54,8 +55,11 @@ timed in the shift mode, and ends in SIGNOFF PASS. Run 17 (``signoff_p8``)
 orders the scan chains by the built clock tree, which takes the hold
 buffers from 7,785 to 1,248, and also ends in SIGNOFF PASS. Run 18 is the
 release run: ``make signoff`` and ``signoff run --release`` on a fresh clone
-of commit 0548daa, which rebuilt run 17's layout byte for byte. Utilization
-in runs 11 and 12 is from the flow's final report.
+of commit 0548daa, which rebuilt run 17's layout byte for byte. Run 19
+(``signoff/tree_verifier_eco1.toml``) is the whole sign-off run of release
+1.1, ECO 1 on run 18's database, which routed only the changed nets, so it
+has no global-route overflow of its own. Utilization in runs 11 and 12 is
+from the flow's final report.
 
 Records
 -------
@@ -94,15 +98,30 @@ Records
   worst setup and hold paths.
 * ``18_release_1_0.rst``: the release run of 1.0, its figures against runs
   16 and 17, and the hand-off set with its sizes.
+* ``19_eco1_configuration_lock.rst``: ECO 1, the configuration lock of
+  release 1.1: the patch's cells and nets, the window, repair and routing,
+  the frozen check's figures, and 1.1 against 1.0.
 
 Pictures
 --------
 
 ``img/placed.png`` (and the smaller ``img/layout_small.png``) shows the
-detailed placement of run 12 without the supply grid, and
-``img/placement_density.png`` its cell area over free area in 5 um bins
-(blue under macros, green empty, yellow half full, red full).
-``img/routed.png`` shows run 12's routed layout with the grid below M7.
-``img/ir_map.png`` is run 14's static IR drop on the power virus, VDD on the
-left and VSS on the right, in 2 um bins (green no drop, yellow half of the
-2.4% limit, red at the limit, blue where there is no cell pin).
+placement of release 1.1 (run 19's final DEF, without fill, wires or the
+supply grid), and ``img/placement_density.png`` its cell area over free
+area in 5 um bins (blue under macros, green empty, yellow half full, red
+full). ``img/units.png`` shows the same placement with the main units in
+colour beside the macros and the pins of each edge. Lookups and fills enter
+on the west edge. The lookup pipeline reads the four tag macros near the
+west edge and the eight data macros in the rows along the north and south
+edges. The node cache fills the upper half of the band between the macro
+rows and the walk table the lower half, with its own macro east of the tag
+macros. Walks send their fetches out through the north edge between data
+macros w1 and w2, and the three hash engines take the east third of the
+die. The hash scheduler, control registers, response output, bridge and AHB
+slave form a column in the centre, and answers leave by the east edge, so
+the response wires cross the engines. Clocks, resets, AHB and scan pins are
+on the south edge. ``img/routed.png`` shows run 19's routed layout with the
+grid below M7. ``img/ir_map.png`` is run 14's static IR drop on the power
+virus, VDD on the left and VSS on the right, in 2 um bins (green no drop,
+yellow half of the 2.4% limit, red at the limit, blue where there is no
+cell pin).
