@@ -319,7 +319,8 @@ The block's IR limit of 3% per rail at 1.25 times the power-virus power
 counts from its bumps down. Drops above the bumps, in the package and in the
 top's grid, add to it, and the chip's budget must leave room for both. On
 the final layout the block drops 1.29% on VDD and 1.18% on VSS at the
-power-virus power of 86.5 mW (run 17), so 1.61% and 1.48% at 1.25 times that
+power-virus power of 86.5 mW (run 17, and run 19 for release 1.1 to the
+same figures), so 1.61% and 1.48% at 1.25 times that
 power: the top must leave the block at least that much of each rail's
 budget, and 3% keeps the block's margin. The drop map and the drop at every
 supply pin are in the hand-off set.
@@ -331,8 +332,8 @@ The chip has twelve copies of the block, so its leakage budget is shared
 between them. That is why SLVT cells are limited to at most 25% of the block's
 instances, while LVT is unrestricted. SLVT is used on the engine adders' carry
 paths, where the stage budget needs it. On the final layout (run 17) the
-share is 12.4% of instances (9,764 of 79,001, ``make own-checks``), and
-leakage is 1.90 mW at TT, sign-off's power corner. Leakage at SS is about
+share is 12.4% of instances (9,764 of 79,001, ``make own-checks``, and
+9,764 of 79,008 in release 1.1), and leakage is 1.90 mW at TT, sign-off's power corner. Leakage at SS is about
 seven times that at TT.
 
 Test
@@ -340,8 +341,8 @@ Test
 
 The block has full scan in 16 chains on ``scan_in`` and ``scan_out``, shifted
 with ``scan_en`` high. Chains 0 to 14 are clocked by ``clk_core`` and hold
-1,108 flops each (chain 14 1,107); chain 15 is clocked by ``clk_fabric`` and
-holds 137. The top's test controller must pulse both clocks during shift, at
+1,108 flops each (in release 1.0 chain 14 holds 1,107, and release 1.1 adds
+the lock flop to it); chain 15 is clocked by ``clk_fabric`` and holds 137. The top's test controller must pulse both clocks during shift, at
 the 10 ns period that the shift mode was closed at. Every scan flop has an
 inverting output, so a chain of n flops delivers its data inverted n times.
 The chains follow the clock tree, so that neighbours share a leaf clock net

@@ -4,10 +4,11 @@
 # both apply the same change. Needs settings.tcl, block, db and report_dir.
 
 # Objects of release 1.0
-# The patch hangs on cells of the frozen netlist. Each is found by name and
-# checked for the function that the patch relies on, so a rebuilt base that
-# differs stops here instead of giving a wrong netlist.
-# The database keeps the DEF's escaped brackets in names.
+# The patch hangs on cells of the frozen netlist. Each is found by name,
+# and its master, and where they identify it the registers behind its
+# inputs, are checked, so a rebuilt base that differs stops here. The
+# equivalence check after the logic stage proves the rest. The database
+# keeps the DEF's escaped brackets in names.
 proc db_name {name} { string map {[ \\[ ] \\]} $name }
 proc plain_name {name} { string map {\\ {}} $name }
 proc base_inst {name master} {

@@ -121,7 +121,7 @@ die. The hash scheduler, control registers, response output, bridge and AHB
 slave form a column in the centre, and answers leave by the east edge, so
 the response wires cross the engines. Clocks, resets, AHB and scan pins are
 on the south edge. ``img/routed.png`` shows run 19's routed layout with the
-grid below M7. ``img/ir_map.png`` is run 14's static IR drop on the power
+grid below M7. ``img/ir_map.png`` is run 19's static IR drop on the power
 virus, VDD on the left and VSS on the right, in 2 um bins (green no drop,
 yellow half of the 2.4% limit, red at the limit, blue where there is no
 cell pin).
