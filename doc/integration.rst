@@ -368,8 +368,12 @@ Known weaknesses
   power in that run is their Liberty clock power, so the IR figure moves
   little with it.
 * Three of the 30 mutants in the sign-off draw and one of the 20 in control
-  logic survive the testbench; ``specification.rst`` (Verification) gives
-  each and why no port behaviour changes with it.
+  logic survive the testbench, in both releases; ``specification.rst``
+  (Verification) gives each and why no port behaviour changes with it. Of 13
+  mutants of the lock written by hand, one survives the 1.1 bench (enable in
+  the same cycle as the invalidate of CONTROL = 0x7).
+* A core reset clears the lock, so the lock protects the configuration only
+  if the SoC keeps its reset rule (Clocks and resets, design review E1).
 * The block places 79,001 instances against the plan's estimate of 48,000,
   at the smallest engine count that the requirements allow: the node cache
   and the walk table came out three to five times their estimates, mostly in

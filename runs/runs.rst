@@ -109,7 +109,7 @@ Pictures
 placement of release 1.1 (run 19's final DEF, without fill, wires or the
 supply grid), and ``img/placement_density.png`` its cell area over free
 area in 5 um bins (blue under macros, green empty, yellow half full, red
-full). ``img/units.png`` shows the same placement with the main units in
+full). ``img/units.png`` shows run 19's placement with the main units in
 colour beside the macros and the pins of each edge. Lookups and fills enter
 on the west edge. The lookup pipeline reads the four tag macros near the
 west edge and the eight data macros in the rows along the north and south
