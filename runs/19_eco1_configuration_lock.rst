@@ -25,11 +25,12 @@ The patch
 ---------
 
 The lock is one flop and four gates, hung on nets of 1.0 that the patch
-finds by the names of the frozen netlist and checks for their function
-before it uses them (an AO21 of not enable, idle and not write; the AND3 of
-an accepted CONTROL write; the NOR2 of write data bit 2 outside reset; the
-NOR2 that feeds ``bridge_rdata[2]``, and the synchronized core reset behind
-it through buffers and inverter pairs).
+finds by the names of the frozen netlist: an AO21 of not enable, idle and
+not write; the AND3 of an accepted CONTROL write; the NOR2 of write data
+bit 2 outside reset; and the NOR2 that feeds ``bridge_rdata[2]``, with the
+synchronized core reset behind it through buffers and inverter pairs. The
+patch checks each cell's master and, where they identify the cell, the
+registers behind its inputs, and the equivalence proof covers the rest.
 
 ============================================ ====================== ===============================================
 Cell                                         Master                 Function
