@@ -1,6 +1,39 @@
 Releases
 ========
 
+1.1
+---
+
+Commit 7159867: release 1.0 with ECO 1, the configuration lock
+(CONTROL[2]), made on 1.0's routed database (``runs/19_eco1_configuration_lock.rst``).
+Run 20 (``runs/20_release_1_1.rst``) is the release run: ``make signoff`` on
+a fresh clone of that commit with an empty build folder and an empty
+``HOME``, which built and signed off 1.0 and then 1.1, then ``signoff run
+--release`` on each level. The 1.0 GDS that it rebuilt has the SHA-256 of
+release 1.0 (9191b664...a6d), and the 1.1 netlist, DEF, SPEF and GDS equal
+those of run 19 byte for byte.
+
+Sign-off summary lines of the release run::
+
+    make signoff, release 1.0:
+    SIGNOFF PASS tree_verifier: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    make signoff, release 1.1:
+    SIGNOFF PASS tree_verifier_eco1: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+    signoff run signoff/tree_verifier.toml --release (3,619 s):
+    SIGNOFF PASS tree_verifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/tree_verifier_eco1.toml --release (3,365 s):
+    SIGNOFF PASS tree_verifier_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    frozen figures of 1.1: cells_added=7 cells_removed=0 cells_resized=0
+      cells_moved=0 nets_rerouted=25
+    own checks of 1.1: slvt_share 12.36%, clock_skew 63.4 ps,
+      utilization 53.00% (1.0's floorplan), bench_figures hit=4 walk=34.56,
+      scan_shift and four_state pass
+    HANDOFF PASS 16 items for each level
+
+What changed for the SoC top is in ``doc/integration.rst`` (Release 1.1).
+
 1.0
 ---
 

@@ -35,6 +35,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 17 scan order, hold       sign-off          +31.0    0         +8.7      217        0     46,754 core, 55.6%
 18 release 1.0            sign-off          +31.0    0         +8.7      217        0     46,754 core, 55.6%
 19 ECO 1, lock (1.1)      sign-off          +31.0    0         +9.0      --         0     46,754 core, 55.6%
+20 release 1.1            sign-off          +31.0    0         +9.0      --         0     46,754 core, 55.6%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -58,8 +59,11 @@ release run: ``make signoff`` and ``signoff run --release`` on a fresh clone
 of commit 0548daa, which rebuilt run 17's layout byte for byte. Run 19
 (``signoff/tree_verifier_eco1.toml``) is the whole sign-off run of release
 1.1, ECO 1 on run 18's database, which routed only the changed nets, so it
-has no global-route overflow of its own. Utilization in runs 11 and 12 is
-from the flow's final report.
+has no global-route overflow of its own. Run 20 is the release run of 1.1:
+``make signoff`` on a fresh clone of commit 7159867, which rebuilt 1.0 and
+run 19's layout byte for byte, then ``signoff run --release`` on both
+levels; its row gives the 1.1 level. Utilization in runs 11 and 12 is from
+the flow's final report.
 
 Records
 -------
@@ -101,6 +105,8 @@ Records
 * ``19_eco1_configuration_lock.rst``: ECO 1, the configuration lock of
   release 1.1: the patch's cells and nets, the window, repair and routing,
   the frozen check's figures, and 1.1 against 1.0.
+* ``20_release_1_1.rst``: the release run of 1.1, both levels' sign-off
+  lines, the rebuilt 1.0 GDS's SHA-256 and the 1.1 hand-off set.
 
 Pictures
 --------
