@@ -442,6 +442,204 @@ answered, so no failed slot can be allocated before every walk that refers to
 it has answered INTEGRITY. A walk on another branch that only joined or pinned
 an ancestor of the failed slot is not affected.
 
+Cache and walks of release 2.0
+------------------------------
+
+Release 2.0 keeps everything that is seen at the ports, the lookup pipeline,
+the hash scheduler and engines, and the macros, and rebuilds the storage of
+the node cache and the walk table. In 1.1 these two units synthesize to
+17,560 and 22,603 cells (``runs/21_cells_1_1.txt``, from the 1.1 netlist),
+against targets of 11,000 and 7,500. The report shows where the cells go.
+
+================================================== ======== ===========
+Where the 1.1 cells go                             Cells    Unit
+================================================== ======== ===========
+slot flops (state, tag-valid, busy, pins, owner,   4,864    node_cache
+level) and their 774 clock gates                   + 774
+per-slot update of state, tag-valid and busy, and  about    node_cache
+the decoders of the seven slot events              7,000
+pin-count read and increment (256-way)             2,269    node_cache
+owner and level read for fills and results         1,255    node_cache
+walk flops (phase, index, ways, count, stop, four  3,871    walk_table
+bits a level, wait set) and their clock gates      + 273
+per-walk outcome and its select into the           about    walk_table
+resolution sequencer                               4,500
+per-walk ready nodes, top level and oldest walk    about    walk_table
+                                                   3,300
+wake compares (three 6-bit compares a walk)        886      walk_table
+stop-slot mirror compares                          839      walk_table
+queued-walk pick and leaf-set read                 1,284    walk_table
+================================================== ======== ===========
+
+Storage
+~~~~~~~
+
+Each field goes where its writes and reads allow. A field that is written at
+one event and read at later events that are already serialized moves into a
+macro word or a shared read port, and flops stay for state that several
+events update in one cycle.
+
+========================= ============================== ==================================
+Field                     1.1                            2.0
+========================= ============================== ==================================
+slot owner and level      flops, 8 bits a slot           owner in tag word bits [25:21],
+                                                         written with the tag; the level
+                                                         is {tag[20], set[5:4]}
+slot tag-valid            flop                           none, the tag word is written in
+                                                         the reservation cycle
+slot pin count            6-bit count a slot             an ``owned`` flop a slot for the
+                                                         owner, and each walk's stop
+                                                         register for the walks that stop
+                                                         there
+slot hash-busy            flop                           none, see "Results and
+                                                         resolution"
+slot state                3 flops                        3 flops (unchanged)
+walk line index           flops and walk macro           walk macro only
+walk ways of own levels   flops                          walk macro word, written once
+                                                         setup has chosen them
+walk tag, line [2:0]      walk macro                     flops
+walk level progress       landed, sent, result and       landed (8 bits), a count of
+                          MAC-ok bits, 32 a walk         levels left to send, a count of
+                                                         nodes in the engines and the
+                                                         highest failed level
+in-flight hashes          owner and level of the slot    16-entry table keyed by slot,
+                                                         filled when a node is sent
+========================= ============================== ==================================
+
+The walk macro word becomes {spare 6, count 4, ways 16, index 24}. It is
+written at allocation with the index, and again by setup, once the ways and
+count are known, from setup's own copy of the index. The walk tag and line
+bits [2:0] stay in flops, because the replay is their only reader.
+
+Node cache
+~~~~~~~~~~
+
+A slot holds its state (invalid, pending, landed, verified, draining) and an
+``owned`` flop. A reservation writes the tag word {owner, tag} in the same
+cycle in which it makes the slot pending and owned and queues the fetch. It
+therefore needs its way's tag macro free in that cycle, like a tag write of
+1.1, and waits otherwise. The fetch cannot leave before the owner is in the
+tag word, so a fill that comes back at once still finds it there.
+
+A fill is checked and written as in 1.1, and the slot turns landed in the
+cycle after the fill is taken. The owning walk learns of it through a land
+queue of eight slot numbers. An entry leaves the queue when the tag macro of
+its way has a free cycle, and the tag word read then gives the owner and the
+level. The tag macros serve, in order, L1 (lookup or replay), the land queue,
+probes, and reservations. With two or more entries waiting, lookups are held
+and replays are not requested, as after a refused probe in 1.1, so the queue
+drains within a few cycles and can never fill. A resolution that fails a
+slot removes that slot's entry from the queue, so a land event never reaches
+a walk entry that has since been freed and taken again. Stop mirrors (below)
+take fills from the fill register directly, without the queue.
+
+A slot can be allocated when it is invalid or verified, not owned, and no
+walk holds it as its stop. The walk table compares its 32 stop registers
+with the set being probed and sends one bit for each way. A release clears
+the ``owned`` flop of each own slot, one a cycle, and a stop release clears
+the walk's stop register in one cycle.
+
+The slot flops are read in two places: the four ways of the set read in the
+last cycle (state and ``owned``, for L2 and for probe decisions) and the
+state of the fill's slot. There is no pin port.
+
+Walk table
+~~~~~~~~~~
+
+Setup keeps 1.1's rules. It reads the walk's index from the walk macro when
+it picks the walk, probes one level a cycle, pins the stop by loading the
+walk's stop register in the decision cycle, writes the walk word when the
+plan is complete, and reserves the own levels one a cycle. The pin is
+dropped and the walk goes back to the queue when a resolution failed the
+stop slot in the decision cycle, which is the case that 1.1's pin port
+refused. A waiting walk keeps the set it waits on in its stop register, which
+is free while it waits, and wakes when a slot of that set may have been freed
+(a release, or a fill that ends a draining slot). When more than one set is
+freed in one cycle, every waiting walk wakes.
+
+Nodes are sent top level first, one level after the other: a walk's next
+node is ready once it has landed and, for the top own level, once the stop
+has landed or is verified or is the root. The level below it has its parent
+by then, because the parent was sent and so had landed. A walk keeps the
+count of levels still to send instead of a sent bit for each level, and the
+oldest walk with a ready node goes first, as in 1.1. Nodes below a known
+failure are not sent.
+
+Results and resolution
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each node that is sent takes an entry in a table of 16 in-flight hashes,
+which records its slot, walk and level, and a walk counts its nodes in the
+engines. An engine result finds its entry by slot, frees it and goes to the
+walk, which records a failed level and counts the node back. At most 2N + 8
+nodes can be in flight (the walk table's pick and candidate registers, the
+scheduler's job and two staging registers, 2N engine slots, and the result
+register and 2-entry queue), 14 at three engines, and a node is not sent
+while the table is full.
+
+A walk is resolved only when none of its nodes is in an engine, and then by
+1.1's rule: if its stop failed every own level fails; otherwise it waits for
+the stop to be verified and for either every own level to pass or one to
+fail, and then the levels above the highest failure pass and the rest fail.
+Because no resolved node is ever in an engine, a result always finds its
+slot landed, no slot needs a hash-busy flag, and no slot is freed by a late
+result. A failed walk may answer up to one MAC time (26 cycles) later than
+in 1.1, when a node below its failure was already in an engine.
+
+A resolution is sequenced as in 1.1, top level down, one slot a cycle, and
+then the walk asks for its replay. Resolution and replay are taken oldest
+walk first. The walk macro has one read port, which serves, in order, the
+replay granted in that cycle, the resolution and release sequencer, the
+candidate stage and setup. The replay and the sequencer are therefore never
+held off by the candidate stage, and a walk's answer follows its last MAC by
+the same number of cycles as in 1.1 when no other walk is being resolved.
+
+Access budgets
+~~~~~~~~~~~~~~
+
+============= ================================================ =================
+Macro         Use by one full-depth walk                       Capacity in 34.67
+============= ================================================ =================
+tag macro     1 lookup, 8 probes and 1 replay on every macro;  34 each
+              8 tag writes and 8 land reads, one macro each
+              (26 on one macro if all eight levels share a
+              way, 14 with the ways spread)
+data macros   as 1.1                                           34 each
+walk macro    read: 1 setup, 8 candidates, 1 resolution,       34 reads,
+              1 release, 1 replay; write: 1 allocation,        34 writes
+              1 setup
+============= ================================================ =================
+
+The engines stay the only resource without slack. The hit path is 1.1's
+(four cycles), because the lookup pipeline is unchanged and the set status
+still comes from flops in the L2 cycle.
+
+Planned cells
+~~~~~~~~~~~~~
+
+============================== ====== ==========================================
+Part                           Cells  Basis
+============================== ====== ==========================================
+node cache slot flops           1,024 4 flops x 256
+fill register                     512 as 1.1
+slot update and decoders        3,300 four event decoders, 4 bits a slot
+slot reads                      1,800 4 ways x 4 bits from 64, 3 bits from 256
+land queue, tag arbitration       400
+node_cache                     about 7,000, target 11,000
+walk flops                      1,600 about 50 bits x 32
+per-walk logic                  3,200 ready, resolvable, stop and wake compares
+in-flight table                   500 16 x 17 flops and a slot compare
+setup, fetch queue, sequencer   1,600
+encoders and walk reads         1,100
+walk_table                     about 8,000, target 7,500
+============================== ====== ==========================================
+
+The walk table estimate is above its target, and the first synthesis
+decides. The levers after it, in order of cost to the design, are a single
+compare a walk for both stop events, waking every waiting walk on any freed
+set, and carrying the walk and level through the hash scheduler and engines
+in place of the in-flight table.
+
 Hash engine
 -----------
 
