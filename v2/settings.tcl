@@ -1,0 +1,33 @@
+# Layout settings of tree_verifier_v2, by stage
+#
+# The stages run from a flow folder in the build, where this file stands as
+# settings.tcl beside copies of the shared scripts. Make runs them from the
+# repository's root. The settings of release 1.x hold unless set again here.
+
+set repo_dir [pwd]
+source $repo_dir/flow/settings.tcl
+
+# Floorplan
+# Until the derivative's RTL freeze the core comes from the netlist at 53%
+# and 1.3:1. A trial core (make TRIAL_CORE="233 179") stands in for a fit
+# test only.
+set frozen_core {}
+if {[info exists ::env(TRIAL_CORE)] && $::env(TRIAL_CORE) ne ""} {
+    set frozen_core $::env(TRIAL_CORE)
+}
+
+# Engine regions
+# Each engine's cells, flops at scan size, take at most engine_density of
+# their region. The band strip of the regions widens from
+# engine_column_band until they do.
+set engine_density 0.45
+
+# Spare cells
+# One group per spare_pitch x spare_pitch um of standard-cell area on a
+# staggered grid, then more groups wherever a row lies further than
+# spare_reach from one. ASAP7 has no OA21x1, so the group takes OA21x2.
+set spare_pitch 30.0
+set spare_reach 20.0
+set spare_cells {inv_0 INVx1 inv_1 INVx1 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
+    ao21 AO21x1 oa21 OA21x2 xor2 XOR2x1 buf BUFx2 flop SDFHx1 tie_gates TIELOx1 tie_flop TIELOx1}
+set spare_suffix _ASAP7_75t_L
