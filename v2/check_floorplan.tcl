@@ -284,7 +284,10 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
-set instances [llength [$block getInsts]]
+set instances 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} { incr instances }
+}
 set wanted [expr {$row_area / ($spare_pitch * $spare_pitch)}]
 puts [format "Spares: %d complete groups of %d, %d cells (%.2f%% of %d instances), one group per %.0f um2 of rows" \
           [llength $complete] [dict size $spare_sets] $spare_count [expr {100.0 * $spare_count / $instances}] $instances \
@@ -367,6 +370,26 @@ if {[llength $far]} {
     miss [format "spares: %d %s lie more than %.0f um from a complete group, the furthest %.1f um (%s at %.1f, %.1f)" \
               [llength $far] $what $spare_reach [um $distance] [plain $name] [um $x] [um $y]]
 }
+
+# Reach map
+# Distance from each 5 um bin of the core to the nearest complete group, over
+# spare_reach, for the pictures; -1 under a macro.
+set bin [expr {5 * $dbu}]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+file mkdir $stage_dir/reports
+set out [open $stage_dir/reports/spare_reach.csv w]
+for {set y [expr {$core_top - $bin / 2}]} {$y > $core_bottom} {incr y -$bin} {
+    set line {}
+    for {set x [expr {$core_left + $bin / 2}]} {$x < $core_right} {incr x $bin} {
+        set value [format %.3f [expr {min(1.0, [nearest_group $x $y] / $reach)}]]
+        foreach box $macros {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set value -1 }
+        }
+        lappend line $value
+    }
+    puts $out [join $line ,]
+}
+close $out
 
 foreach text $misses { puts "MISS $text" }
 if {[llength $misses]} { error "check_floorplan: [llength $misses] misses in $stage" }

@@ -92,3 +92,16 @@ floorplan-check-v2-selftest: $(BUILD)/6_detail_place.done | $(V2_SCRIPTS)
 	grep -h '^break_spares\|^MISS' $(BUILD)/break_spares.log \
 		$(BUILD)/check_floorplan.selftest_spares.log $(BUILD)/check_floorplan.selftest_broken.log
 	echo "floorplan-check-v2-selftest: the check failed both broken copies, each on its fault, as it must"
+
+# Pictures of the placed layout and of the spares' reach (open tools only)
+# The reach map comes from the last floorplan check of that stage: green by
+# a group, red at spare_reach or further, blue under the macros.
+PICTURE_STAGE_V2 ?= 6_detail_place
+.PHONY: pictures-v2
+pictures-v2: $(BUILD)/$(PICTURE_STAGE_V2).done
+	mkdir -p $(BUILD)/img
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-check-v2 CHECK_STAGE=$(PICTURE_STAGE_V2) || true
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(abspath $(BUILD)) IMAGE_DIR=$(abspath $(BUILD)/img) DEF=$(abspath $(BUILD)/$(PICTURE_STAGE_V2).def) \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	$(PYTHON) flow/density_map.py $(BUILD)/reports/placement_density.csv $(BUILD)/img/placement_density.png
+	$(PYTHON) flow/density_map.py $(BUILD)/reports/spare_reach.csv $(BUILD)/img/spare_reach.png

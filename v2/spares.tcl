@@ -83,9 +83,9 @@ proc add_group {place} {
     lassign $row y row_x1 row_x2 orient
     set index [llength $groups]
     set ties {}
+    # A net named like a cell stops the netlist readers of sign-off.
     foreach tie {tie_gates tie_flop} {
-        set net [odb::dbNet_create $block spare_${index}_$tie]
-        dict set ties $tie $net
+        dict set ties $tie [odb::dbNet_create $block spare_${index}_${tie}_net]
     }
     set left $x
     foreach {role master} $masters {
