@@ -105,3 +105,10 @@ pictures-v2: $(BUILD)/$(PICTURE_STAGE_V2).done
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	$(PYTHON) flow/density_map.py $(BUILD)/reports/placement_density.csv $(BUILD)/img/placement_density.png
 	$(PYTHON) flow/density_map.py $(BUILD)/reports/spare_reach.csv $(BUILD)/img/spare_reach.png
+
+# Supply bumps of the derivative's die, for its sign-off configuration
+# The bump settings are the 1.x ones, which v2/settings.tcl keeps.
+BUMPS_V2 ?= v2/bumps.toml
+.PHONY: bumps-v2
+bumps-v2: $(BUILD)/final.done
+	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl $(BUMPS_V2)
