@@ -445,39 +445,38 @@ an ancestor of the failed slot is not affected.
 Cache and walks of release 2.0
 ------------------------------
 
-Release 2.0 keeps everything that is seen at the ports, the lookup pipeline,
-the hash scheduler and engines, and the macros, and rebuilds the storage of
-the node cache and the walk table. In 1.1 these two units synthesize to
-17,560 and 22,603 cells (``runs/21_cells_1_1.txt``, from the 1.1 netlist),
-against targets of 11,000 and 7,500. The report shows where the cells go.
+Release 2.0 keeps everything that the ports, the lookup pipeline and the
+hash engines see of the cache and the walks, and rebuilds how the node cache
+and the walk table store their state. In the 1.1 netlist these two units
+come to 17,560 and 22,603 cells (``runs/21_cells_1_1.txt``, made by ``make
+cell-report`` from the synthesis of 1.1; the figures under "Units" are from
+the earlier synthesis of 1.0), against targets of 11,000 and 7,500.
 
-================================================== ======== ===========
-Where the 1.1 cells go                             Cells    Unit
-================================================== ======== ===========
-slot flops (state, tag-valid, busy, pins, owner,   4,864    node_cache
-level) and their 774 clock gates                   + 774
-per-slot update of state, tag-valid and busy, and  about    node_cache
-the decoders of the seven slot events              7,000
-pin-count read and increment (256-way)             2,269    node_cache
-owner and level read for fills and results         1,255    node_cache
-walk flops (phase, index, ways, count, stop, four  3,871    walk_table
-bits a level, wait set) and their clock gates      + 273
-per-walk outcome and its select into the           about    walk_table
-resolution sequencer                               4,500
-per-walk ready nodes, top level and oldest walk    about    walk_table
-                                                   3,300
-wake compares (three 6-bit compares a walk)        886      walk_table
-stop-slot mirror compares                          839      walk_table
-queued-walk pick and leaf-set read                 1,284    walk_table
-================================================== ======== ===========
+====================================================== ======= ==========
+Where the 1.1 cells go                                 Cells   Unit
+====================================================== ======= ==========
+slot flops (state, tag-valid, busy, pins, owner,       4,864   node_cache
+level) and their clock gates                           + 768
+per-slot update of state, tag-valid and busy, with     5,550   node_cache
+the decoders of the slot events
+pin count read and increment (256 ways)                2,269   node_cache
+owner and level read for fills and results             1,255   node_cache
+walk flops (phase, index, ways, count, stop, four      3,392   walk_table
+bits a level, wait set, fetch queue) and clock gates   + 243
+per-walk outcome and its select into the resolution    4,450   walk_table
+sequencer
+per-walk ready nodes, top level and oldest walk        3,300   walk_table
+wake compares (three 6-bit compares a walk)            886     walk_table
+stop-slot mirror compares                              839     walk_table
+queued-walk pick and leaf-set read                     1,284   walk_table
+====================================================== ======= ==========
 
 Storage
 ~~~~~~~
 
-Each field goes where its writes and reads allow. A field that is written at
-one event and read at later events that are already serialized moves into a
-macro word or a shared read port, and flops stay for state that several
-events update in one cycle.
+A field that is written at one event and read at later events that are
+already serialized moves into a macro word or behind a shared read port.
+Flops stay for state that several events update in one cycle.
 
 ========================= ============================== ==================================
 Field                     1.1                            2.0
@@ -487,158 +486,212 @@ slot owner and level      flops, 8 bits a slot           owner in tag word bits 
                                                          is {tag[20], set[5:4]}
 slot tag-valid            flop                           none, the tag word is written in
                                                          the reservation cycle
-slot pin count            6-bit count a slot             an ``owned`` flop a slot for the
-                                                         owner, and each walk's stop
-                                                         register for the walks that stop
-                                                         there
-slot hash-busy            flop                           none, see "Results and
-                                                         resolution"
-slot state                3 flops                        3 flops (unchanged)
-walk line index           flops and walk macro           walk macro only
-walk ways of own levels   flops                          walk macro word, written once
-                                                         setup has chosen them
-walk tag, line [2:0]      walk macro                     flops
-walk level progress       landed, sent, result and       landed (8 bits), a count of
-                          MAC-ok bits, 32 a walk         levels left to send, a count of
-                                                         nodes in the engines and the
-                                                         highest failed level
-in-flight hashes          owner and level of the slot    16-entry table keyed by slot,
-                                                         filled when a node is sent
+slot pin count            6-bit count a slot             an ``owned`` flop a slot, and
+                                                         each walk's stop register
+slot hash-busy            flop                           none (see "Results and
+                                                         resolution")
+slot state                3 flops                        3 flops
+walk line index           flops and walk macro           walk macro
+walk ways, own levels     flops                          walk macro, written by setup
+walk tag, line [2:0]      walk macro                     flops, read by the replay only
+walk level progress       landed, sent, result and       landed (8 bits), levels left to
+                          MAC-ok bits, 32 a walk         send, nodes in the engines, the
+                          and the own-level count        highest failed level and a top
+                                                         flag
+owner and level of a      slot flops                     the engine's 8-bit tag, which now
+node in an engine                                        holds {walk, level} instead of
+                                                         the slot
 ========================= ============================== ==================================
 
-The walk macro word becomes {spare 6, count 4, ways 16, index 24}. It is
-written at allocation with the index, and again by setup, once the ways and
-count are known, from setup's own copy of the index. The walk tag and line
-bits [2:0] stay in flops, because the replay is their only reader.
+The walk macro word is {spare 2, count 4, ways 16, index 24}. Allocation
+writes it with the index and zero ways and count. Setup writes it whole
+again, from its own copy of the index, once the plan is complete. The write
+port gives allocation the first claim, and setup does not end until its word
+is written. A walk with no own levels needs no second write.
 
 Node cache
 ~~~~~~~~~~
 
 A slot holds its state (invalid, pending, landed, verified, draining) and an
 ``owned`` flop. A reservation writes the tag word {owner, tag} in the same
-cycle in which it makes the slot pending and owned and queues the fetch. It
-therefore needs its way's tag macro free in that cycle, like a tag write of
-1.1, and waits otherwise. The fetch cannot leave before the owner is in the
-tag word, so a fill that comes back at once still finds it there.
+cycle in which it makes the slot pending and owned and sends its fetch, so it
+needs the tag macro of its way free in that cycle. The fetch can therefore
+never leave before its owner is in the tag word (review row V1).
 
-A fill is checked and written as in 1.1, and the slot turns landed in the
-cycle after the fill is taken. The owning walk learns of it through a land
-queue of eight slot numbers. An entry leaves the queue when the tag macro of
-its way has a free cycle, and the tag word read then gives the owner and the
-level. The tag macros serve, in order, L1 (lookup or replay), the land queue,
-probes, and reservations. With two or more entries waiting, lookups are held
-and replays are not requested, as after a refused probe in 1.1, so the queue
-drains within a few cycles and can never fill. A resolution that fails a
-slot removes that slot's entry from the queue, so a land event never reaches
-a walk entry that has since been freed and taken again. Stop mirrors (below)
-take fills from the fill register directly, without the queue.
+A fill is checked and written as in 1.1. A fill that lands also reads the
+owner of its slot from the tag word of its way. In the fill's own cycle
+this costs a lookup in L1 nothing, because the fill already holds both data
+macros of that way and the lookup cannot hit there. When a probe holds the
+tag macros in that cycle, the read waits in a queue of eight slot numbers.
+A queued read goes ahead of L1 and takes that way's data macros away from
+the lookup as well, so that L1 never compares a tag that it did not read.
+Probes wait only while four or more reads are queued. The owner and level
+reach the walk a cycle after the read. A failing resolution of a queued slot
+cancels its read, because the walk entry may be freed and taken again before
+the read comes round.
+
+The tag macros serve, in order, owner reads, L1 (lookup or replay), probes
+and reservations. The walks whose stop is a slot learn of its landing from
+the fill directly, one cycle after the fill is checked.
 
 A slot can be allocated when it is invalid or verified, not owned, and no
 walk holds it as its stop. The walk table compares its 32 stop registers
-with the set being probed and sends one bit for each way. A release clears
-the ``owned`` flop of each own slot, one a cycle, and a stop release clears
-the walk's stop register in one cycle.
-
-The slot flops are read in two places: the four ways of the set read in the
-last cycle (state and ``owned``, for L2 and for probe decisions) and the
-state of the fill's slot. There is no pin port.
+with the set being probed and qualifies each with the walk's stop-held bit.
+A release clears the ``owned`` flop of each own slot, one a cycle, and a stop
+release clears the walk's held bit. The slot flops are read in two places,
+the four ways of the set whose tags were read in the last cycle (state and
+``owned``) and the state of the fill's slot. There is no pin port.
 
 Walk table
 ~~~~~~~~~~
 
-Setup keeps 1.1's rules. It reads the walk's index from the walk macro when
-it picks the walk, probes one level a cycle, pins the stop by loading the
-walk's stop register in the decision cycle, writes the walk word when the
-plan is complete, and reserves the own levels one a cycle. The pin is
-dropped and the walk goes back to the queue when a resolution failed the
-stop slot in the decision cycle, which is the case that 1.1's pin port
-refused. A waiting walk keeps the set it waits on in its stop register, which
-is free while it waits, and wakes when a slot of that set may have been freed
-(a release, or a fill that ends a draining slot). When more than one set is
-freed in one cycle, every waiting walk wakes.
+Setup keeps 1.1's rules. It picks the next queued walk round robin, reads the
+walk's index from the walk macro, probes one level a cycle from the next
+cycle on, and reserves the own levels one a cycle. The index read costs two
+cycles a walk against 1.1, which kept the next leaf set in flops. Reading it
+ahead while the previous walk is still in setup would save them, but in the
+steady phase of the workload it moved the walk interval up (seeds 1 to 8,
+mean 34.69 against 34.67), so setup reads at the pick.
 
-Nodes are sent top level first, one level after the other: a walk's next
+The stop is held from its decision cycle, by loading the walk's stop register
+with the state that the slot flops show in that cycle. The walk drops it and
+probes again when a resolution failed that slot in the same cycle, which is
+the case that 1.1's pin port refused. Fills and resolutions of the stop
+reach the walk one cycle after they change the slot flops, so the decision
+cycle's copy and the events never miss one between them. A waiting walk
+keeps the set it waits on in its stop register, whose held bit is clear
+while it waits, and wakes when a slot of that set may have been freed (a
+release, a stop release, or a fill that ends a draining slot), one cycle
+after the slot flops change. When two sets are freed in one cycle, every
+waiting walk wakes.
+
+Fetches go out through the fetch register with one entry behind it, in place
+of 1.1's three. Reservation waits while that entry is full, which happens
+only while the memory side holds ``fetch_ready`` low.
+
+Nodes are sent top level first, one level after the other. A walk's next
 node is ready once it has landed and, for the top own level, once the stop
-has landed or is verified or is the root. The level below it has its parent
-by then, because the parent was sent and so had landed. A walk keeps the
-count of levels still to send instead of a sent bit for each level, and the
-oldest walk with a ready node goes first, as in 1.1. Nodes below a known
-failure are not sent.
+has landed or is verified or is the root. The level below has its parent by
+then, because the parent was sent and so had landed. The oldest walk with a
+ready node goes first, as in 1.1, and two candidate registers keep the next
+node ready for the hash scheduler. Nodes below a known failure are not sent.
 
 Results and resolution
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each node that is sent takes an entry in a table of 16 in-flight hashes,
-which records its slot, walk and level, and a walk counts its nodes in the
-engines. An engine result finds its entry by slot, frees it and goes to the
-walk, which records a failed level and counts the node back. At most 2N + 8
-nodes can be in flight (the walk table's pick and candidate registers, the
-scheduler's job and two staging registers, 2N engine slots, and the result
-register and 2-entry queue), 14 at three engines, and a node is not sent
-while the table is full.
+The hash engines carry an 8-bit tag with each node and return it with the
+result. In 1.1 the tag was the slot. In 2.0 the walk table sets it to the
+node's walk and level, and the hash scheduler takes it as a field of its own
+beside the slot that it reads. The result therefore goes straight to its
+walk, which counts its nodes in the engines and records the highest failed
+level.
 
-A walk is resolved only when none of its nodes is in an engine, and then by
-1.1's rule: if its stop failed every own level fails; otherwise it waits for
-the stop to be verified and for either every own level to pass or one to
-fail, and then the levels above the highest failure pass and the rest fail.
-Because no resolved node is ever in an engine, a result always finds its
-slot landed, no slot needs a hash-busy flag, and no slot is freed by a late
-result. A failed walk may answer up to one MAC time (26 cycles) later than
-in 1.1, when a node below its failure was already in an engine.
+A walk is resolved only when none of its nodes is in the engines, and then
+by 1.1's rule: if its stop failed every own level fails, and otherwise it
+waits for the stop to be verified and for either every own level to pass or
+one to fail, and the levels above the highest failure pass and the rest fail.
+Because no resolved node is ever in an engine, no slot needs a hash-busy
+flag and no slot is freed by a late result. A failed walk answers later than
+in 1.1 by as much as a node that was sent just before the failure was known
+takes to leave the engines, up to about 40 cycles at three engines (about 13
+cycles waiting for an engine slot, 26 in it and the result path).
 
-A resolution is sequenced as in 1.1, top level down, one slot a cycle, and
-then the walk asks for its replay. Resolution and replay are taken oldest
-walk first. The walk macro has one read port, which serves, in order, the
-replay granted in that cycle, the resolution and release sequencer, the
-candidate stage and setup. The replay and the sequencer are therefore never
-held off by the candidate stage, and a walk's answer follows its last MAC by
-the same number of cycles as in 1.1 when no other walk is being resolved.
+One sequencer resolves and releases, oldest walk first, one slot a cycle
+from the top. It reads the walk's flops when it picks the walk and the walk
+macro a cycle later, and moves the walk on in the cycle of its last slot, so
+a walk's answer follows its last MAC by as many cycles as in 1.1. The walk
+macro's read port serves, in order, the replay granted in that cycle, the
+sequencer, the candidate stage and setup, so no answer waits for a candidate
+(review row V3).
+
+What changes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every response, fetch and error log entry is 1.1's, and the hit latency is
+four cycles. Only timing under load differs: a failed walk may answer up to
+about 40 cycles later, ``lookup_ready`` drops after a refused reservation as
+well as after a refused probe, and fetches behind a stalled ``fetch_ready``
+hold reservation after one entry instead of three.
 
 Access budgets
 ~~~~~~~~~~~~~~
 
-============= ================================================ =================
-Macro         Use by one full-depth walk                       Capacity in 34.67
-============= ================================================ =================
-tag macro     1 lookup, 8 probes and 1 replay on every macro;  34 each
-              8 tag writes and 8 land reads, one macro each
-              (26 on one macro if all eight levels share a
-              way, 14 with the ways spread)
-data macros   as 1.1                                           34 each
-walk macro    read: 1 setup, 8 candidates, 1 resolution,       34 reads,
-              1 release, 1 replay; write: 1 allocation,        34 writes
-              1 setup
-============= ================================================ =================
+A probe needs all four tag macros, so an owner read or a reservation on any
+one of them stops it for that cycle. A full-depth walk therefore keeps the
+tag macros from probing for 26 cycles (1 lookup, 1 replay, 8 owner reads,
+8 reservations and its own 8 probes), against 34.67 at three engines. At four
+engines (26 cycles) that leaves nothing, and at five it is short, so release
+2.0 is built at three engines and a larger count would need the owner out of
+the tag macro. The data macros are used as in 1.1. The walk macro is read
+about 12 times a walk (setup, 8 candidates, resolution, release, replay) and
+written twice, against 34 of each.
 
-The engines stay the only resource without slack. The hit path is 1.1's
-(four cycles), because the lookup pipeline is unchanged and the set status
-still comes from flops in the L2 cycle.
+Cells
+~~~~~
 
-Planned cells
+The figures are from the synthesis of ``make LEVEL=v2 synth`` at three
+engines, counted by unit.
+
+=================== ======== ======== ======== ==========================
+Unit                Plan     1.1      2.0      2.0 target
+=================== ======== ======== ======== ==========================
+walk_table          5,000    22,603   12,050   7,500, missed
+node_cache          9,000    17,560   7,728    11,000
+hash_engine (3)     22,500   16,175   15,262
+hash_scheduler      2,000    5,344    5,056
+other units         6,100    8,300    7,910
+total                        69,982   48,006
+=================== ======== ======== ======== ==========================
+
+Three attempts on the walk table, each on the bench and on synthesis:
+
+1. The restructure above as first built, with a 16-entry table of nodes in
+   the engines keyed by slot: 13,186 cells.
+2. The engines carry {walk, level}, so that table goes, the own-level count
+   moves into the walk word and the fetch queue shrinks to one entry: 11,777
+   cells, cycle for cycle the same behaviour. The owner-read queue and the
+   second candidate register, added for throughput, bring it to 12,050.
+3. The landed bits move out of the walk into the cache's slot flops, which
+   the send stage reads before it loads a candidate: 11,661 cells in the walk
+   table but 119 more in the block, and the walk interval of seed 1 rose to
+   34.68. It was not kept.
+
+What limits the unit is 32 walks of about 48 bits that several events change
+in one cycle. The kit's scan flop has an inverted output and no enable, so
+each such bit costs a flop, an inverter and a feedback gate (1,953 flops,
+2,102 inverters and 1,653 AO32 gates in the unit). The 32 stop registers
+need four compares each (probed set, fill, resolution, wait set), about
+1,230 cells. Reaching 7,500 would take about 25 bits a walk, for example by
+giving only some walks a fetching context, and that risks the walk interval,
+whose bound has no margin.
+
+Walk interval
 ~~~~~~~~~~~~~
 
-============================== ====== ==========================================
-Part                           Cells  Basis
-============================== ====== ==========================================
-node cache slot flops           1,024 4 flops x 256
-fill register                     512 as 1.1
-slot update and decoders        3,300 four event decoders, 4 bits a slot
-slot reads                      1,800 4 ways x 4 bits from 64, 3 bits from 256
-land queue, tag arbitration       400
-node_cache                     about 7,000, target 11,000
-walk flops                      1,600 about 50 bits x 32
-per-walk logic                  3,200 ready, resolvable, stop and wake compares
-in-flight table                   500 16 x 17 flops and a slot compare
-setup, fetch queue, sequencer   1,600
-encoders and walk reads         1,100
-walk_table                     about 8,000, target 7,500
-============================== ====== ==========================================
+``make walk-rate`` runs the workload with seeds 1 to 8 and prints the port
+figure beside the engines' own result rate. Sign-off judges seed 1.
 
-The walk table estimate is above its target, and the first synthesis
-decides. The levers after it, in order of cost to the design, are a single
-compare a walk for both stop events, waking every waiting walk on any freed
-set, and carrying the walk and level through the hash scheduler and engines
-in place of the in-flight table.
+==== ============ =========== =============================
+Seed 1.1 ports    2.0 ports   2.0 engines, lowest to highest
+==== ============ =========== =============================
+1    34.56        34.65       34.667 to 34.667
+2    34.62        34.71       34.667 to 34.667
+3    34.60        34.69       34.667 to 34.720
+4    34.66        34.65       34.667 to 34.667
+5    34.58        34.69       34.667 to 34.720
+6    34.69        34.62       34.667 to 34.667
+7    34.64        34.67       34.667 to 34.667
+8    34.47        34.65       34.667 to 34.720
+==== ============ =========== =============================
+
+The engines run at their peak in both. The port figure counts the nodes of
+the walks answered in a window, so it moves with the nodes that were hashed
+but not yet answered at the window's two ends. With seed 1, ten such nodes
+stood at the window's start in 1.1, early in the run, and three at its end,
+which put the figure below the engines' rate. In 2.0 walks are answered
+sooner after their last MAC, the two numbers are four and three, and the
+figure sits close to the engines' rate, 34.666 on average over the eight
+seeds against the bound of 34.67. Any change to the walk table redraws it.
 
 Hash engine
 -----------
