@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
+
 # Group footprint
 # The cells of a group abut in one row.
 set masters {}
@@ -34,8 +35,8 @@ foreach {role cell} $spare_cells {
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Nearest free place for a group to a point, within reach um; returns
-# {row x} or an empty list
+# Nearest free place for a group to a point, all in database units;
+# returns {row x}, or nothing when none lies within reach
 proc free_place {x y reach} {
     global rows taken group_width site_width
     set best {}
@@ -162,9 +163,8 @@ foreach row $rows {
         foreach {dx dy} {0.7 0.7 0 0.7 0.7 0 -0.7 0.7 0 0} {
             set place [free_place [expr {$x + $dx * $reach}] [expr {$row_y + $dy * $reach}] [expr {0.25 * $reach}]]
             if {[llength $place]} {
-                lassign $place row left
-                lassign $row y
-                if {hypot(max(0, $left - $x, $x - $left - $group_width), $y - $row_y) <= $reach} break
+                lassign $place spot left
+                if {hypot(max(0, $left - $x, $x - $left - $group_width), [lindex $spot 0] - $row_y) <= $reach} break
                 set place {}
             }
         }
@@ -180,7 +180,10 @@ foreach row $rows {
 }
 
 global_connect
-set cells [llength [$block getInsts]]
+set cells 0
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} { incr cells }
+}
 set spare_count [expr {[llength $groups] * [llength $masters] / 2}]
 set area 0.0
 foreach row [$block getRows] {
