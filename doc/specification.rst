@@ -646,7 +646,7 @@ total                        69,982   48,006
 Three attempts on the walk table, each on the bench and on synthesis:
 
 1. The restructure above as first built, with a 16-entry table of nodes in
-   the engines keyed by slot: 13,186 cells.
+   the engines keyed by slot: 13,140 cells.
 2. The engines carry {walk, level}, so that table goes, the own-level count
    moves into the walk word and the fetch queue shrinks to one entry: 11,777
    cells, cycle for cycle the same behaviour. The owner-read queue and the

@@ -36,6 +36,8 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 18 release 1.0            sign-off          +31.0    0         +8.7      217        0     46,754 core, 55.6%
 19 ECO 1, lock (1.1)      sign-off          +31.0    0         +9.0      --         0     46,754 core, 55.6%
 20 release 1.1            sign-off          +31.0    0         +9.0      --         0     46,754 core, 55.6%
+21 cells of 1.1          synthesis         --       --        --        --         --    69,982 cells
+22 2.0 freeze            detailed place    0        0         +4.8      not routed --    39,823 core
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -63,7 +65,10 @@ has no global-route overflow of its own. Run 20 is the release run of 1.1:
 ``make signoff`` on a fresh clone of commit 7159867, which rebuilt 1.0 and
 run 19's layout byte for byte, then ``signoff run --release`` on both
 levels; its row gives the 1.1 level. Utilization in runs 11 and 12 is from
-the flow's final report.
+the flow's final report. Run 21 counts the cells of the 1.1 netlist by
+register group and field. Run 22 is the first synthesis and placement of the
+derivative, release 2.0 (``tree_verifier_v2``), on the outline that its
+netlist gives, with ideal clocks as in runs 01 to 04.
 
 Records
 -------
@@ -107,6 +112,11 @@ Records
   the frozen check's figures, and 1.1 against 1.0.
 * ``20_release_1_1.rst``: the release run of 1.1, both levels' sign-off
   lines, the rebuilt 1.0 GDS's SHA-256 and the 1.1 hand-off set.
+* ``21_where_the_cells_go.rst``: the cells of the walk table and the node
+  cache of 1.1 by register group and field (report ``21_cells_1_1.txt``).
+* ``22_derivative_first_synthesis.rst``: the derivative's cells by unit
+  against 1.1 and the plan, the engine count, the walk interval over seeds 1
+  to 8, coverage and mutants, and the RTL freeze with its outline.
 
 Pictures
 --------

@@ -8,10 +8,10 @@ set repo_dir [pwd]
 source $repo_dir/flow/settings.tcl
 
 # Floorplan
-# Until the derivative's RTL freeze the core comes from the netlist at 53%
-# and 1.3:1. A trial core (make TRIAL_CORE="233 179") stands in for a fit
-# test only.
-set frozen_core {}
+# Frozen at RTL freeze from the three-engine netlist at 53% and 1.3:1 (die
+# 229.77 x 177.12 um, runs/22). A trial core (make TRIAL_CORE="233 179")
+# stands in for a fit test only.
+set frozen_core {227.61 174.96}
 if {[info exists ::env(TRIAL_CORE)] && $::env(TRIAL_CORE) ne ""} {
     set frozen_core $::env(TRIAL_CORE)
 }
