@@ -21,6 +21,9 @@ PYTHON ?= python3
 LEVEL ?= base
 BASE_BUILD := build/tree_verifier
 BASE_RTL := $(sort $(wildcard rtl/*.v))
+FLOORPLAN_CHECK := floorplan-check
+BUMPS_FILE := signoff/bumps.toml
+STAGE_SCRIPTS := flow
 ifeq ($(LEVEL),base)
 BUILD ?= $(BASE_BUILD)
 RTL := $(BASE_RTL)
@@ -42,6 +45,10 @@ RTL := $(addprefix $(V2_SOURCES)/rtl/,$(sort $(notdir $(BASE_RTL) $(V2_RTL))))
 SIGNOFF_CONFIG := signoff/tree_verifier_v2.toml
 SIGNOFF_OUT ?= build/signoff/tree_verifier_v2
 OWN_DIR := build/ownchecks_v2
+FLOORPLAN_CHECK := floorplan-check-v2
+BUMPS_FILE := v2/bumps.toml
+HANDOFF_EXTRA = --extra tree_verifier_scan_chains.txt=$(OWN_DIR)/scan_chains.txt
+STAGE_SCRIPTS = $(BUILD)/flow
 else
 $(error LEVEL is base, eco1 or v2, not $(LEVEL))
 endif
@@ -217,7 +224,7 @@ $(BUILD)/views.hash: $(BUILD)/gds.hash FORCE
 
 $(BUILD)/views.done: $(BUILD)/views.hash $(BUILD)/final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for view in $(VIEW_NAMES); do $(call layout,VIEW=$$view,flow/views.tcl,$(BUILD)/views_$$view.log); done
+	for view in $(VIEW_NAMES); do $(call layout,VIEW=$$view,$(STAGE_SCRIPTS)/views.tcl,$(BUILD)/views_$$view.log); done
 	cp $(BUILD)/final.v $(VIEWS)/tree_verifier.v
 	cp $(BUILD)/final.spef $(VIEWS)/tree_verifier.spef
 	cp $(BUILD)/final.gds $(VIEWS)/tree_verifier.gds
@@ -236,9 +243,9 @@ gds: $(BUILD)/final.gds
 # The stage check fails on a constraint that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply.
 ci-flow: $(BUILD)/5_scan_stitch.done
-	$(call layout,STAGE=5_scan_stitch MODE=func,flow/check_stage.tcl,$(BUILD)/check_stage.func.log)
-	$(call layout,STAGE=5_scan_stitch MODE=shift,flow/check_stage.tcl,$(BUILD)/check_stage.shift.log)
-	$(MAKE) --no-print-directory floorplan-check CHECK_STAGE=5_scan_stitch
+	$(call layout,STAGE=5_scan_stitch MODE=func,$(STAGE_SCRIPTS)/check_stage.tcl,$(BUILD)/check_stage.func.log)
+	$(call layout,STAGE=5_scan_stitch MODE=shift,$(STAGE_SCRIPTS)/check_stage.tcl,$(BUILD)/check_stage.shift.log)
+	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK) CHECK_STAGE=5_scan_stitch LEVEL=$(LEVEL)
 
 # Equivalence of the last netlist of that flow with the RTL
 EQ_NETLIST ?= $(BUILD)/5_scan_stitch.v
@@ -248,7 +255,7 @@ equivalence: $(BUILD)/5_scan_stitch.done
 
 # Constraints and taps before routing, on the placed DEF, or for the ECO
 # level, whose layout CI does not build, on its synthesized netlist
-ifeq ($(LEVEL),base)
+ifneq ($(LEVEL),eco1)
 EARLY_DEF ?= $(BUILD)/5_scan_stitch.def
 early: $(BUILD)/5_scan_stitch.done
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
@@ -334,14 +341,17 @@ cases:
 	$(PYTHON) model/test_tree_model.py
 	$(PYTHON) model/make_cases.py
 
-# The test command: lock, design and the bench's runs on the RTL of both
-# releases, with coverage and mutants on release 1.0
+# The test command: lock, design and the bench's runs on the RTL of every
+# release, with coverage and mutants on release 1.0 (the derivative's run in
+# its whole sign-off run)
 test:
 	$(PYTHON) model/test_tree_model.py
 	$(PYTHON) model/make_cases.py --check
 	signoff run signoff/tree_verifier.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 	$(OWN_MAKE) sources LEVEL=eco1
 	signoff run signoff/tree_verifier_eco1.toml --only lock,design,bench --out build/signoff/test_eco1
+	$(OWN_MAKE) sources LEVEL=v2
+	signoff run signoff/tree_verifier_v2.toml --only lock,design,bench --out build/signoff/test_v2
 
 # Every level from a clean checkout to GDS, then the whole sign-off
 # Release 1.0 first, because ECO 1 starts from its final database. A level
@@ -349,10 +359,11 @@ test:
 .PHONY: signoff-level
 signoff:
 	status=0; $(OWN_MAKE) signoff-level LEVEL=base || status=1; \
-		$(OWN_MAKE) signoff-level LEVEL=eco1 || status=1; exit $$status
+		$(OWN_MAKE) signoff-level LEVEL=eco1 || status=1; \
+		$(OWN_MAKE) signoff-level LEVEL=v2 || status=1; exit $$status
 
 signoff-level: gds views
-	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl signoff/bumps.toml
+	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl $(BUMPS_FILE)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 		$(OWN_MAKE) own-checks LEVEL=$(LEVEL) || status=1; \
 		$(OWN_MAKE) handoff LEVEL=$(LEVEL) || status=1; exit $$status
@@ -374,7 +385,7 @@ HANDOFF_NEEDS ?= $(BUILD)/views.done
 
 handoff: $(HANDOFF_NEEDS)
 	$(PYTHON) flow/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/handoff_ir_map.png --label "sign-off run $(notdir $(SIGNOFF_OUT))"
-	$(PYTHON) flow/handoff.py $(BUILD) $(SIGNOFF_OUT) $(HANDOFF)
+	$(PYTHON) flow/handoff.py $(BUILD) $(SIGNOFF_OUT) $(HANDOFF) $(HANDOFF_EXTRA)
 
 # The target must fail on a build folder whose GDS is missing. It runs there
 # without its prerequisites, which would build the GDS again.
@@ -427,7 +438,7 @@ own-check-bench_figures:
 	$(PYTHON) signoff/checks/bench_figures.py $(SIGNOFF_OUT)/report.json
 
 own-check-scan_shift: $(OWN_CELLS)
-	$(PYTHON) signoff/checks/scan_chains.py $(BUILD) $(OWN_DIR)/scan_chains.f
+	$(PYTHON) signoff/checks/scan_chains.py $(BUILD) $(OWN_DIR)/scan_chains.f $(OWN_DIR)/scan_chains.txt
 	printf '%s\n' $(BUILD)/final.v $(MACRO_MODELS) $(OWN_CELLS) signoff/checks/scan_shift_tb.v '-f $(OWN_DIR)/scan_chains.f' > $(OWN_DIR)/scan_shift.f
 	status=0; $(call scan_shift_sim,$(OWN_DIR)/scan_shift.f,$(OWN_DIR)/scan_shift.log) || status=$$?; \
 		$(OWN_RESULT) scan_shift $(OWN_DIR)/scan_shift.log $$status

@@ -9,7 +9,7 @@ every item with its size and SHA-256.
 
 The script fails, and leaves no MANIFEST, when any item is missing or empty.
 
-Usage: handoff.py BUILD_DIR SIGNOFF_DIR OUT_DIR [--volts 0.7]
+Usage: handoff.py BUILD_DIR SIGNOFF_DIR OUT_DIR [--volts 0.7] [--extra NAME=PATH ...]
 """
 import argparse
 import csv
@@ -21,10 +21,10 @@ import sys
 NAME = "tree_verifier"
 
 
-def items(build, signoff):
+def items(build, signoff, extra=()):
     """(hand-off name, source path or None for a generated item)"""
     views = os.path.join(build, "views")
-    return [
+    return [(name, path) for name, path in (item.split("=", 1) for item in extra)] + [
         (f"{NAME}.gds", os.path.join(build, "final.gds")),
         (f"{NAME}.lef", os.path.join(views, f"{NAME}.lef")),
         (f"{NAME}_slow.lib", os.path.join(views, f"{NAME}_slow.lib")),
@@ -65,6 +65,7 @@ def main():
     parser.add_argument("signoff")
     parser.add_argument("out")
     parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--extra", action="append", default=[], help="NAME=PATH, a further item of a level's set")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -72,7 +73,7 @@ def main():
     if os.path.exists(manifest):
         os.remove(manifest)
     missing = []
-    for name, source in items(args.build, args.signoff):
+    for name, source in items(args.build, args.signoff, args.extra):
         target = os.path.join(args.out, name)
         if os.path.exists(target):
             os.remove(target)
@@ -91,7 +92,7 @@ def main():
         shutil.copyfile(source, target)
 
     lines = []
-    for name, _ in items(args.build, args.signoff):
+    for name, _ in items(args.build, args.signoff, args.extra):
         target = os.path.join(args.out, name)
         if not os.path.isfile(target) or os.path.getsize(target) == 0:
             if not any(entry.startswith(name + " ") for entry in missing):
@@ -106,7 +107,7 @@ def main():
     if missing:
         for entry in missing:
             print(f"handoff: missing or empty: {entry}")
-        print(f"HANDOFF FAIL {len(missing)} of {len(items(args.build, args.signoff))} items missing or empty")
+        print(f"HANDOFF FAIL {len(missing)} of {len(items(args.build, args.signoff, args.extra))} items missing or empty")
         return 1
     with open(manifest, "w") as handle:
         handle.write("# name\tbytes\tsha256, written by flow/handoff.py\n")

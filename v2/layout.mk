@@ -10,7 +10,7 @@ V2_FLOW := $(BUILD)/flow
 V2_SETTINGS := v2/settings.tcl flow/settings.tcl
 V2_CORNERS := flow/corners.tcl
 V2_SHARED := floorplan pdn scan_insert scan_stitch detail_place report_timing corners cts global_route detail_route eco finish \
-	break_floorplan
+	break_floorplan check_stage views
 V2_OWN := settings scan_order floorplan_regions spares scan_stitch_spares check_floorplan break_spares
 V2_SCRIPTS := $(V2_SHARED:%=$(V2_FLOW)/%.tcl) $(V2_OWN:%=$(V2_FLOW)/%.tcl) $(V2_FLOW)/global_place.tcl
 

@@ -16,6 +16,13 @@ if {[info exists ::env(TRIAL_CORE)] && $::env(TRIAL_CORE) ne ""} {
     set frozen_core $::env(TRIAL_CORE)
 }
 
+# Tag macros
+# With 1.x's spacing of 4 um the top tag macro of the smaller band has a core
+# M6 strap 0.4 um below its grid's halo, where the two grids' V6 cuts come
+# too close (8 cut-spacing faults after routing). At 4.54 um every tag macro
+# keeps 1.8 um or more of the strap pitch from its lower edge.
+set tag_spacing 4.54
+
 # Engine regions
 # Each engine's cells, flops at scan size, take at most engine_density of
 # their region. The band strip of the regions widens from
