@@ -1,6 +1,4 @@
-# Draft: the bumps of the derivative's die (v2/bumps.toml, make bumps-v2)
-# join the includes once its first final database is built.
-include = ["signoff/tree_verifier_v2.limits.toml"]
+include = ["signoff/tree_verifier_v2.limits.toml", "v2/bumps.toml"]
 design = "v2/tree_verifier_v2.json"
 patience = 3
 
