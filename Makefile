@@ -319,12 +319,13 @@ pictures-routed: $(BUILD)/final.done
 # Picture of the placement with its units in colour (open tools only)
 UNITS_DEF ?= $(BUILD)/final.def
 UNITS_LABEL ?= placement of tree_verifier ($(notdir $(UNITS_DEF))), units in colour
+UNITS_PNG ?= runs/img/units.png
 .PHONY: pictures-units
 pictures-units:
 	mkdir -p runs/img $(BUILD)/reports
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(UNITS_DEF)) UNITS_CSV=$(abspath $(BUILD)/reports/units.csv) \
 		openroad -no_splash -exit flow/picture_units.tcl > $(BUILD)/picture_units.log 2>&1
-	$(PYTHON) flow/picture_units.py $(BUILD)/reports/units.csv runs/img/units.png --label "$(UNITS_LABEL)"
+	$(PYTHON) flow/picture_units.py $(BUILD)/reports/units.csv $(UNITS_PNG) --label "$(UNITS_LABEL)"
 
 ir-map:
 	$(PYTHON) flow/ir_map.py $(SIGNOFF_OUT)/ir runs/img/ir_map.png --label "$(IR_LABEL)"

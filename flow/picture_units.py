@@ -20,6 +20,7 @@ UNITS = [
     ("u_registers", "control registers", "#bcbd22"),
     ("u_bridge", "register bridge", "#e377c2"),
     ("u_ahb", "AHB slave", "#8c564b"),
+    ("spare", "spare cells", "#000000"),
 ]
 OTHER_COLOUR = "#c4c4c4"
 MACRO_FILL = "#f2f2f2"

@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set path [split [string map {\\ {}} [$inst getName]] .]
-    if {[llength $path] < 2} {
+    if {[string match spare_* [lindex $path 0]]} {
+        set unit spare
+    } elseif {[llength $path] < 2} {
         set unit {}
     } elseif {[string match g_engine* [lindex $path 0]] && [llength $path] > 2} {
         set unit [join [lrange $path 0 1] .]
