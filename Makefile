@@ -344,7 +344,7 @@ cases:
 
 # The test command: lock, design and the bench's runs on the RTL of every
 # release, with coverage and mutants on release 1.0 (the derivative's run in
-# its whole sign-off run)
+# its whole sign-off run), and the derivative's unit tests
 test:
 	$(PYTHON) model/test_tree_model.py
 	$(PYTHON) model/make_cases.py --check
@@ -353,6 +353,7 @@ test:
 	signoff run signoff/tree_verifier_eco1.toml --only lock,design,bench --out build/signoff/test_eco1
 	$(OWN_MAKE) sources LEVEL=v2
 	signoff run signoff/tree_verifier_v2.toml --only lock,design,bench --out build/signoff/test_v2
+	$(OWN_MAKE) unit-v2 LEVEL=v2
 
 # Every level from a clean checkout to GDS, then the whole sign-off
 # Release 1.0 first, because ECO 1 starts from its final database. A level
@@ -417,6 +418,14 @@ own-checks:
 $(OWN_CELLS): signoff/checks/cell_models.py $(KIT_MODELS)
 	mkdir -p $(OWN_DIR)
 	$(PYTHON) signoff/checks/cell_models.py $@ $(KIT_MODELS)
+
+# Unit tests of the derivative's cache and walks (tests/v2), on its sources
+# and on each deliberate break in tests/v2/breaks
+ifeq ($(LEVEL),v2)
+.PHONY: unit-v2
+unit-v2: $(OWN_CELLS) sources
+	tests/v2/run.sh '$(call bench_sim,@FILES@,@ARGS@,@LOG@)' $(OWN_CELLS) build/unit_v2
+endif
 
 own-check-slvt_share:
 	$(PYTHON) signoff/checks/slvt_share.py $(BUILD)
