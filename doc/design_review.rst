@@ -6,8 +6,12 @@ working concrete cases through it and recomputing its budgets. Every finding
 was accepted, and its fix is part of the specification. Rows R1 to R12 come
 from that review. A second review of the cache and walk rules added rows S1
 to S6, a review of the closed layout rows C1 and C2, and the review of
-ECO 1 (the configuration lock of release 1.1) rows E1 to E4. Where the RTL meets a finding by other means than the plan, the fix
-column describes the RTL.
+ECO 1 (the configuration lock of release 1.1) rows E1 to E4. The review of
+the plan for release 2.0 gave rows V1 to V4, and a second review of the
+restructure, worked by hand from the plan and the 1.1 RTL, rows D1 to D12.
+Row T1 is a fault that the derivative's unit testbench found.
+Where the RTL meets a finding by other means than the plan, the fix column
+describes the RTL.
 
 Bench runs are
 named by their plusargs, and the Murphi models are in ``model/murphi/``.
@@ -278,3 +282,139 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        1.0 run passes unchanged on the 1.1 RTL.
      - Sign-off bench of ``tree_verifier_eco1``: the twelve 1.0 runs and
        ``test=lock``
+   * - V1
+     - An owner kept in the tag word can be read before it is written. If
+       the tag write trails the reservation, a level's fetch can leave first
+       and its fill can land on the entry that the word still names, so the
+       walk never answers.
+     - high
+     - The reservation writes the tag word {owner, tag} in its own cycle and
+       waits for its way's tag macro, and the fetch is queued in that cycle.
+     - ``model/murphi/lookup_pipeline_v2.m``; ``tests/v2`` case
+       ``quick_fill`` (116 fills back in the cycle after their fetch)
+   * - V2
+     - Spare flops with their clock pins tied low are unclocked register
+       pins, which the timer's setup check does not accept.
+     - medium
+     - Each spare flop's clock pin is on ``clk_core`` and the tree builder
+       gives it a leaf. Only D, SI and SE are tied.
+     - ``v2/spares.tcl``; the first placed run of 2.0
+   * - V3
+     - The walk interval bound sits at the engines' peak and the port figure
+       scatters with the lag from a walk's last MAC to its answer.
+     - medium
+     - The granted replay and the resolution sequencer go ahead of the
+       candidate stage on the walk macro's read port, resolution and replay
+       are oldest first, and the sequencer moves a walk on in the cycle of its
+       last slot. The figure is reported over seeds 1 to 8.
+     - ``make walk-rate LEVEL=v2``, table in "Cache and walks of release 2.0"
+   * - V4
+     - Pin positions scaled from 1.x land over macros.
+     - low
+     - Pins are placed by the 1.x rules against the new macro positions.
+     - Floorplan check of 2.0
+   * - D1
+     - A land queue that holds lookups while two reads wait never drains
+       under back-to-back fills, so a stream of hits and every replay wait
+       for the whole burst.
+     - high
+     - A landing fill reads its owner in its own cycle on its way's tag macro,
+       which costs L1 nothing because the fill holds that way's data macros.
+       Only a probe defers the read, into a queue that goes ahead of L1 and
+       takes that way's data grant from L1. Probes wait at four queued reads.
+       Nothing holds lookups for the queue.
+     - All twelve bench runs; ``make virus-activity LEVEL=v2`` (engines at
+       86.7% of their peak, against 79.7% while fills refused probes);
+       ``tests/v2`` case ``queued_owner_read``
+   * - D2
+     - A stop whose fill is checked in the probe's decision cycle is copied
+       as pending and its fill event is missed, so the joiner waits for the
+       owner's verification.
+     - medium
+     - The decision copies the slot flops of its cycle, and fills reach the
+       stop registers from a register one cycle after the check.
+     - ``tests/v2`` case ``stop_fill_at_decision`` (the joiner answers within
+       6 cycles of the owner, and a break that delays the event fails it)
+   * - D3
+     - The in-flight table of 16 is smaller than the 3N + 8 nodes that can be
+       between the walk table and the engines.
+     - medium
+     - The table is gone. The engines carry the node's walk and level as
+       their 8-bit tag.
+     - All twelve bench runs
+   * - D4
+     - A probe needs all four tag macros, so owner reads and reservations on
+       any one of them stop it. A full-depth walk keeps the tag macros busy
+       for 26 cycles, which fails at four or five engines.
+     - medium
+     - Release 2.0 is built at three engines (34.67 cycles), and the
+       specification states the limit.
+     - "Access budgets"; ``runs/22_derivative_first_synthesis.rst``
+   * - D5
+     - The planned 8,000 cells of the walk table leave out the phase logic
+       and the new counters, and 7,500 is not credible.
+     - medium
+     - Confirmed by synthesis: 13,140 as first built. Three attempts reached
+       11,777, and 12,050 with the throughput changes that were kept. The
+       target stays listed as missed, with what limits it.
+     - ``runs/22_derivative_first_synthesis.rst``
+   * - D6
+     - The plan named no model rebuild and no unit tests of its own.
+     - medium
+     - The cycle and message models are rebuilt for 2.0, and the
+       derivative's corner cases are unit tests outside the locked bench.
+     - ``model/murphi/*_v2.m``; ``tests/v2``
+   * - D7
+     - A failed walk can answer up to about 40 cycles later than in 1.1, not
+       26.
+     - low
+     - The specification gives the figure and lists the port timings that
+       change.
+     - "What changes at the ports"; ``tests/v2`` case ``failure_in_engines``
+   * - D8
+     - The planned walk word of 50 bits does not fit the 46-bit macro.
+     - low
+     - The word is {spare 2, count 4, ways 16, index 24}.
+     - All twelve bench runs
+   * - D9
+     - Nothing arbitrated the walk macro's one write port between allocation
+       and setup.
+     - low
+     - Allocation goes first and writes zero ways and count. Setup does not
+       end until its word is written.
+     - All twelve bench runs
+   * - D10
+     - An unqualified stop compare or a registered one can make a waiting
+       walk wait on itself or miss its wake.
+     - low
+     - Each stop register has a held bit, cleared while the walk waits. The
+       compare, the ``owned`` flops and the state flops are all taken in the
+       decision cycle, and freed sets arrive one cycle after the flops
+       change.
+     - ``tests/v2`` case ``wait_at_free``
+   * - D11
+     - The walk macro's read latency adds a cycle to each resolution and to
+       setup, against the claim of an unchanged lag.
+     - low
+     - The sequencer moves the walk on in the cycle of its last slot, which
+       keeps the lag. Setup takes two cycles more, since reading the index
+       ahead raised the walk interval (mean 34.69 over seeds 1 to 8).
+     - ``make walk-rate LEVEL=v2``
+   * - D12
+     - A land entry pushed in the cycle in which a resolution fails its slot
+       escapes the cancel.
+     - low
+     - An entry pushed in that cycle is pushed cancelled, and walks take land
+       events only in setup or active phase.
+     - ``tests/v2`` case ``cancelled_read``
+   * - T1
+     - An owner read takes one way's tag macro from L1, and the tag read for
+       another set can equal the lookup's leaf tag. With the lookup's own
+       slot in that way verified, L2 sees two matching ways, and the counter
+       select ORs the unread way's counter into the real hit: an OK answer
+       with a wrong counter. Found by the unit testbench, not by the review.
+     - high
+     - For the cycle after an owner read, the node cache shows that way's tag
+       with L[2] set, which no leaf tag has, so L2 cannot match it.
+     - ``tests/v2`` cases ``alias_beside_hit`` and ``mixed_traffic`` (wrong
+       counters in every seed from 1 to 9 before the fix, none after)

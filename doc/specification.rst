@@ -531,7 +531,11 @@ cancels its read, because the walk entry may be freed and taken again before
 the read comes round.
 
 The tag macros serve, in order, owner reads, L1 (lookup or replay), probes
-and reservations. The walks whose stop is a slot learn of its landing from
+and reservations. In the cycle after an owner read, the tag of the way that
+it took is shown to L2 with L[2] set, which no leaf tag has. Without that, a
+tag read for another set could equal the lookup's leaf tag beside a real hit
+in another way, and the counter select would OR in the unread way's counter
+(review row T1). The walks whose stop is a slot learn of its landing from
 the fill directly, one cycle after the fill is checked.
 
 A slot can be allocated when it is invalid or verified, not owned, and no
@@ -664,6 +668,36 @@ need four compares each (probed set, fill, resolution, wait set), about
 1,230 cells. Reaching 7,500 would take about 25 bits a walk, for example by
 giving only some walks a fetching context, and that risks the walk interval,
 whose bound has no margin.
+
+Unit tests
+~~~~~~~~~~
+
+The 1.1 testbench is locked, so the derivative's own corner cases are unit
+tests in ``tests/v2`` (``make unit-v2 LEVEL=v2``, part of ``make test``). The
+testbench drives the block at its ports with a memory model whose fill
+timing each case sets cycle by cycle, checks every answer against the tree it
+built, and requires a monitor on internal signals to count each case's timing
+as reached. Each of the eight deliberate breaks in ``tests/v2/breaks`` (for
+example the queue's cancel dropped, or a stop's fill event a cycle late)
+makes its case fail.
+
+========================== ===============================================
+Case                       What it reaches
+========================== ===============================================
+``quick_fill``             a fill in the cycle after its fetch leaves
+``queued_owner_read``      an owner read queued behind a probe, and a
+                           lookup in L1 while a queued read takes its way
+``alias_beside_hit``       the tag of a way taken by an owner read equal to
+                           the leaf tag beside a real hit (row T1)
+``cancelled_read``         a queued read whose slot fails, and a fill and a
+                           failing resolution of one slot in one cycle
+``stop_fill_at_decision``  a stop whose fill is checked in the decision cycle
+``stop_failed_at_decision`` a stop failed by a resolution in that cycle
+``failure_in_engines``     a failure while nodes below it are in the engines
+``wait_at_free``           a walk that starts to wait in the cycle a slot of
+                           its set is freed
+``mixed_traffic``          random traffic, seeds 1 to 9
+========================== ===============================================
 
 Walk interval
 ~~~~~~~~~~~~~
