@@ -38,6 +38,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 20 release 1.1            sign-off          +31.0    0         +9.0      --         0     46,754 core, 55.6%
 21 cells of 1.1          synthesis         --       --        --        --         --    69,982 cells
 22 2.0 freeze            detailed place    0        0         +4.8      not routed --    39,823 core
+23 2.0 first layout      sign-off          +55.5    0         +8.6      --         0     39,823 core, 55.3%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -68,7 +69,9 @@ levels; its row gives the 1.1 level. Utilization in runs 11 and 12 is from
 the flow's final report. Run 21 counts the cells of the 1.1 netlist by
 register group and field. Run 22 is the first synthesis and placement of the
 derivative, release 2.0 (``tree_verifier_v2``), on the outline that its
-netlist gives, with ideal clocks as in runs 01 to 04.
+netlist gives, with ideal clocks as in runs 01 to 04. Run 23 is the whole
+sign-off run of its first layout (``signoff_v2_run1``), whose netlist the unit
+tests then found a fault in.
 
 Records
 -------
@@ -117,6 +120,9 @@ Records
 * ``22_derivative_first_synthesis.rst``: the derivative's cells by unit
   against 1.1 and the plan, the engine count, the walk interval over seeds 1
   to 8, coverage and mutants, and the RTL freeze with its outline.
+* ``23_derivative_first_layout.rst``: V6 cut faults under the top tag macro
+  and the tag spacing that mends them, the first whole sign-off run of 2.0
+  and how its checks saw the spare cells.
 
 Pictures
 --------
