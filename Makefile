@@ -327,8 +327,9 @@ pictures-units:
 		openroad -no_splash -exit flow/picture_units.tcl > $(BUILD)/picture_units.log 2>&1
 	$(PYTHON) flow/picture_units.py $(BUILD)/reports/units.csv $(UNITS_PNG) --label "$(UNITS_LABEL)"
 
+IR_PNG ?= runs/img/ir_map.png
 ir-map:
-	$(PYTHON) flow/ir_map.py $(SIGNOFF_OUT)/ir runs/img/ir_map.png --label "$(IR_LABEL)"
+	$(PYTHON) flow/ir_map.py $(SIGNOFF_OUT)/ir $(IR_PNG) --label "$(IR_LABEL)"
 
 # Verification and sign-off
 .PHONY: model cases test signoff
