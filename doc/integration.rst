@@ -11,6 +11,101 @@ The ports, handshakes, status codes and registers are specified in
 ``interface.rst``, and the design itself in ``specification.rst``. These notes
 cover what the top must provide and what it gets.
 
+Release 2.0
+-----------
+
+Release 2.0 (``tree_verifier_v2``, built with ``make LEVEL=v2``) is an
+area-recovered derivative of release 1.1. Its function, ports, registers,
+boot sequence, clocks, modes and port budgets are 1.1's, and the reset rule
+of the lock holds unchanged. The node cache and the walk table were rebuilt
+to store less state in flops (``specification.rst``, Cache and walks of
+release 2.0), and the block was laid out afresh on a smaller outline with
+spare cells. The top module keeps the name ``tree_verifier``, so the hand-off
+files keep their names too. The figures below are from run 24, the whole
+sign-off run of the 2.0 layout (``runs/runs.rst``).
+
+Outline, pins and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 229.77 x 177.12 um (40,696.9 um2, against 248.832 x 191.7 um in
+1.x), with the core 1.08 um inside it as before. Every pin keeps its edge,
+layer and order. The macro rows still end 181 um from the west edge, so the
+north and south pins that sit between the macro pairs keep their positions,
+and the others follow the smaller die:
+
+============================================== ===== ======== ==================
+Pins                                           Edge  Layer    Span, 2.0 (um)
+============================================== ===== ======== ==================
+``fill_data[0]`` to ``[255]``                  west  M6, M4   y 1.23 to 76.43
+``lookup_*``, ``fill_valid``, ``fill_ready``,  west  M4       y 76.76 to 100.38
+``fill_tag[*]``
+``fill_data[256]`` to ``[511]``                west  M4, M6   y 100.72 to 175.89
+``response_*``                                 east  M4       y 58.28 to 118.81
+``fetch_*``                                    north M5       x 87.66 to 95.48
+``clk_core``, ``rst_core_n``                   south M5       x 89.58, 93.56
+``clk_fabric`` to ``scan_out[15]``             south M5       x 184.24 to 226.52
+============================================== ===== ======== ==================
+
+The abstract LEF and the timing models are new and must replace 1.1's.
+
+Timing models and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is the mean clock arrival at the registers' clock pins:
+
+============== ========= ========= =========
+Clock          SS        TT        FF
+============== ========= ========= =========
+``clk_core``   285.7 ps  206.7 ps  162.9 ps
+``clk_fabric`` 167.8 ps  123.3 ps  97.7 ps
+============== ========= ========= =========
+
+The ``clk_core`` registers spread over 45.7 ps at SS (287.8 to 333.4 ps), and
+the 13 macros take their clock 39.8 ps before the registers' mean (``make
+own-checks LEVEL=v2``). The block's own setup slack at SS is +38.5 ps and
+its hold slack at FF +4.3 ps, in both modes.
+
+Power, IR and bumps
+~~~~~~~~~~~~~~~~~~~
+
+The power-virus power is 78.4 mW (1.1: 86.5 mW), of which 51.9 mW is the
+macros' and 1.8 mW leakage at TT. The static drop is 1.22% on VDD and 1.14%
+on VSS against 2.4%. The bumps keep the 50 um pitch and origins of 1.x, and
+the smaller die holds 12 of each rail (1.x: 12 VDD and 20 VSS), listed in
+``v2/bumps.toml``. The top's bump grid must match.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are 16 again, chains 0 to 14 of 737 to 740 flops on ``clk_core``
+and chain 15 of 137 on ``clk_fabric``. The hand-off set adds
+``tree_verifier_scan_chains.txt``, each chain's flops in shift order from
+``scan_in`` with the number of inversions to ``scan_out``, which the scan
+shift check reads. The spare flops are on no chain.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 45 spare groups, each of two INVx1, two NAND2x1, two NOR2x1,
+one AO21x1, one OA21x2, one XOR2x1, one BUFx2 and one SDFHx1, placed fixed so
+that every register lies within about 20 um of a group (``v2/README.rst``,
+``runs/img/spare_reach_v2.png``). Their instances are named
+``spare_<group>_<cell>``. Every data input is tied low through the group's
+tie cells and every output is open. Each spare flop's clock pin is on a
+``clk_core`` leaf of the tree, and its D, SI and SE are tied.
+
+A metal-only change takes the cells it needs from the nearest group, on the
+routed database of the release. The gates and their tie nets are
+``dont_touch``, which the change clears on the cells it uses. It then takes
+their inputs off the tie net, joins inputs and outputs to the nets of the
+change, destroys the wires of every net whose pins changed, and routes those
+nets again incrementally. No cell is added, moved or resized, so only the
+metal and via layers of the GDS change. A spare flop takes its data on D and
+keeps SE and SI tied, so it stays off the chains and the chain list holds. The
+change is then checked against the patched RTL by equivalence, and its
+sign-off configuration keeps the placement frozen and bounds the nets
+rerouted, as ECO 1 did for release 1.1.
+
 Release 1.1
 -----------
 
@@ -359,6 +454,25 @@ clock edge.
 
 Known weaknesses
 ----------------
+
+Of release 2.0:
+
+* The walk table synthesizes to about 12,200 cells against its target of
+  7,500, after three attempts (``specification.rst``, Cells). Its 32 walks
+  keep about 48 bits each that several events change in one cycle.
+* The walk interval sits at the engines' peak rate, 34.65 cycles with the
+  bench's seed 1 and 34.62 to 34.71 over seeds 1 to 8, against a bound of
+  34.67 that has no margin. Any change to the walk table redraws the figure.
+* In the power-virus phase the engines run at 86.7% of their peak (1.1:
+  97.1%), because walk setup, one walk at a time, cannot keep up with the
+  virus's misses, so the power and IR figures of 2.0 rest on a lighter load.
+* Four of the mutants drawn from the 2.0 RTL survive (29 of 30 and 17 of 20
+  caught): the owner-read queue's cancel, two in the wake compare of a
+  waiting walk, and one in the register bridge. ``runs/22`` names the test
+  each needs, which the bench takes when it reopens.
+* Hold closes at FF with 4.3 ps to spare.
+
+Of releases 1.0 and 1.1:
 
 * The power-virus phase keeps the engines at 97% of their peak but does not
   touch every macro in every cycle: a fill writes both halves of one way

@@ -1,6 +1,29 @@
 Releases
 ========
 
+2.0
+---
+
+The area-recovered derivative ``tree_verifier_v2``: 1.1's function on a
+die of 40,696.9 um2 (1.1: 47,701.1) with 54,293 placed instances (1.1:
+79,008) and 45 groups of spare cells. Run 24 is its whole sign-off run with
+``--record`` on the layout built from commit 1647eae's RTL::
+
+    SIGNOFF PASS tree_verifier_v2: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.038517 hold_slack_ns=0.00425 power_mw=78.43
+      die_area_um2=40696.86 ir_drop_pct=1.22 bench_walk_interval_cycles=34.65
+      bench_hit_latency_cycles=4 placed_cells=54293
+    own checks: slvt_share 9.83%, clock_skew 45.7 ps (macro offset 39.8 ps),
+      utilization 53.06% at 1.301, bench_figures hit=4 walk=34.65,
+      scan_shift (16 chains, longest 740) and four_state pass
+    HANDOFF PASS 17 items
+
+The release run from a fresh clone (``make signoff`` on all three levels,
+then ``signoff run signoff/tree_verifier_v2.toml --release``) is recorded
+in ``runs/runs.rst`` once it has ended. What changes for the SoC top is in
+``doc/integration.rst`` (Release 2.0).
+
 1.1
 ---
 

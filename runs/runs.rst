@@ -39,6 +39,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 21 cells of 1.1          synthesis         --       --        --        --         --    69,982 cells
 22 2.0 freeze            detailed place    0        0         +4.8      not routed --    39,823 core
 23 2.0 first layout      sign-off          +55.5    0         +8.6      --         0     39,823 core, 55.3%
+24 2.0 sign-off          sign-off          +38.5    0         +4.3      --         0     39,823 core, 55.2%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -71,7 +72,8 @@ register group and field. Run 22 is the first synthesis and placement of the
 derivative, release 2.0 (``tree_verifier_v2``), on the outline that its
 netlist gives, with ideal clocks as in runs 01 to 04. Run 23 is the whole
 sign-off run of its first layout (``signoff_v2_run1``), whose netlist the unit
-tests then found a fault in.
+tests then found a fault in, and run 24 the whole run with ``--record`` on
+the corrected netlist, which ends in SIGNOFF PASS.
 
 Records
 -------
@@ -123,6 +125,8 @@ Records
 * ``23_derivative_first_layout.rst``: V6 cut faults under the top tag macro
   and the tag spacing that mends them, the first whole sign-off run of 2.0
   and how its checks saw the spare cells.
+* ``24_derivative_signoff.rst``: the corrected netlist's layout, its whole
+  sign-off run with ``--record``, own checks and hand-off set.
 
 Pictures
 --------
