@@ -40,9 +40,9 @@ clock skew (ps, own check)      63.4         --           45.7
 =============================== ============ ============ ============
 
 The setup slack moved by 17 ps between two layouts of almost the same
-netlist. Its worst path (``runs/img``, and the run's slack report) is an
-engine stage, whose margin moves by tens of picoseconds between placements
-as in 1.x (run 02).
+netlist. Its worst path in the sign-off timing report at SS is an engine
+stage (``g_engine[2]``, ``round_state[32]`` to ``half_state[187]``), whose
+margin moves by tens of picoseconds between placements, as in 1.x (run 02).
 
 Not checked
 -----------
