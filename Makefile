@@ -338,6 +338,10 @@ ir-map:
 model:
 	model/murphi/run.sh build/model
 
+.PHONY: model-v2
+model-v2:
+	model/murphi/run.sh build/model_v2 lookup_pipeline_v2 slot_messages_v2
+
 # Bench inputs from the reference model, and the model's own test
 cases:
 	$(PYTHON) model/test_tree_model.py

@@ -290,8 +290,10 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - high
      - The reservation writes the tag word {owner, tag} in its own cycle and
        waits for its way's tag macro, and the fetch is queued in that cycle.
-     - ``model/murphi/lookup_pipeline_v2.m``; ``tests/v2`` case
-       ``quick_fill`` (116 fills back in the cycle after their fetch)
+     - ``model/murphi/lookup_pipeline_v2.m`` (a trailing tag write fails in
+       1,095 states with three lookups of other sets, the 2.0 rule passes);
+       ``tests/v2`` case ``quick_fill`` (116 fills back in the cycle after
+       their fetch)
    * - V2
      - Spare flops with their clock pins tied low are unclocked register
        pins, which the timer's setup check does not accept.

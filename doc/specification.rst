@@ -1377,6 +1377,42 @@ be installed, when translation or compilation fails, on any error, violated
 property or unreached cover, and on the time limit. The models are not part
 of CI.
 
+Models of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+``lookup_pipeline_v2.m`` and ``slot_messages_v2.m`` are the two models
+rebuilt for the storage of release 2.0, at the 1.1 sizes, and ``make model-v2``
+checks them. They hold the owner in the tag word written in the reservation
+cycle, the owned flag and the walks' stop registers in place of pin counts,
+no hash-busy flag, and resolution only once none of a walk's nodes is in an
+engine. In place of the pin count property, a slot that any walk refers to,
+as owner or stop, is never allocated. The message model resolves each walk's
+own slots in turn, instead of 1.1's failure of all of them at once.
+
+=========================== ========= =========== =========
+Model (two threads)         States    Rules fired Wall time
+=========================== ========= =========== =========
+``slot_messages_v2``        137,036   987,992     10.4 s
+``lookup_pipeline_v2``      2,075,544 4,249,008   183.0 s
+=========================== ========= =========== =========
+
+Both pass with every cover reached. The cycle model was written from the
+plan, in which every owner read went through a queue that lookups held off.
+The RTL reads the owner in the fill's own cycle unless a probe holds the tag
+macros, which the model's queue covers as its case of a read that waits. The
+model found one fault in the plan: a stop whose fill is checked in the
+decision cycle was copied as pending and its fill event missed. The RTL
+avoids it, because fill events reach the stop registers one cycle after the
+check, and the unit case ``stop_fill_at_decision`` drives that window. With
+a switch that lets the tag write trail the reservation when its macro is
+busy, as 1.1's did, and three lookups of other sets to keep L1 busy, the
+cycle model fails in 1,095 states: a fill lands before its owner is written
+and its walk never answers (review row V1). The 2.0 rule passes in the same
+setting (797,318 states). Removing single rules, such as resolution with a
+node in an engine or either half of the allocation rule, fails 9 of 12 and
+4 of 5 such copies of the two models. The other four copies change only how
+long a walk waits, which these properties do not judge.
+
 Verification
 ------------
 
