@@ -703,7 +703,10 @@ Walk interval
 ~~~~~~~~~~~~~
 
 ``make walk-rate`` runs the workload with seeds 1 to 8 and prints the port
-figure beside the engines' own result rate. Sign-off judges seed 1.
+figure beside the engines' own result rate. Sign-off judges seed 1. The
+probes behind ``make walk-rate`` and ``make virus-activity`` read only names
+that 2.0 keeps (the engines' result handshakes, the macros' enables and the
+lookup pipeline's registers), so ``LEVEL=v2`` runs them unchanged.
 
 ==== ============ =========== =============================
 Seed 1.1 ports    2.0 ports   2.0 engines, lowest to highest
