@@ -19,9 +19,13 @@ die of 40,696.9 um2 (1.1: 47,701.1) with 54,293 placed instances (1.1:
       scan_shift (16 chains, longest 740) and four_state pass
     HANDOFF PASS 17 items
 
-The release run from a fresh clone (``make signoff`` on all three levels,
-then ``signoff run signoff/tree_verifier_v2.toml --release``) is recorded
-in ``runs/runs.rst`` once it has ended. What changes for the SoC top is in
+Run 25 (``runs/25_release_2_0.rst``) is the release run from a fresh clone
+of commit 150f7b1 with an empty build folder and ``HOME``. Its ``make
+signoff`` passed all three levels (1.0: 29 passed, 1.1: 30, 2.0: 29), every
+own check and every hand-off set, rebuilt the 1.0 and 1.1 GDS with their
+release SHA-256 and the 2.0 GDS byte for byte as run 24's (bf27bdf2...7fc).
+Its ``signoff run signoff/tree_verifier_v2.toml --release`` had not ended
+when this was written. What changes for the SoC top is in
 ``doc/integration.rst`` (Release 2.0).
 
 1.1

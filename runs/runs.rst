@@ -40,6 +40,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 22 2.0 freeze            detailed place    0        0         +4.8      not routed --    39,823 core
 23 2.0 first layout      sign-off          +55.5    0         +8.6      --         0     39,823 core, 55.3%
 24 2.0 sign-off          sign-off          +38.5    0         +4.3      --         0     39,823 core, 55.2%
+25 release 2.0 run       sign-off          +38.5    0         +4.3      --         0     39,823 core, 55.2%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -73,7 +74,10 @@ derivative, release 2.0 (``tree_verifier_v2``), on the outline that its
 netlist gives, with ideal clocks as in runs 01 to 04. Run 23 is the whole
 sign-off run of its first layout (``signoff_v2_run1``), whose netlist the unit
 tests then found a fault in, and run 24 the whole run with ``--record`` on
-the corrected netlist, which ends in SIGNOFF PASS.
+the corrected netlist, which ends in SIGNOFF PASS. Run 25 is the release
+run of 2.0, ``make signoff`` of all three levels on a fresh clone of commit
+150f7b1, which rebuilt run 24's layout byte for byte; its row gives the 2.0
+level.
 
 Records
 -------
@@ -127,6 +131,8 @@ Records
   and how its checks saw the spare cells.
 * ``24_derivative_signoff.rst``: the corrected netlist's layout, its whole
   sign-off run with ``--record``, own checks and hand-off set.
+* ``25_release_2_0.rst``: the release run of 2.0, the three levels' sign-off
+  lines and the SHA-256 of the rebuilt GDS files.
 
 Pictures
 --------
