@@ -24,8 +24,13 @@ of commit 150f7b1 with an empty build folder and ``HOME``. Its ``make
 signoff`` passed all three levels (1.0: 29 passed, 1.1: 30, 2.0: 29), every
 own check and every hand-off set, rebuilt the 1.0 and 1.1 GDS with their
 release SHA-256 and the 2.0 GDS byte for byte as run 24's (bf27bdf2...7fc).
-Its ``signoff run signoff/tree_verifier_v2.toml --release`` had not ended
-when this was written. What changes for the SoC top is in
+Its ``signoff run signoff/tree_verifier_v2.toml --release`` then passed
+(1,720 s, release true, nothing left out)::
+
+    SIGNOFF PASS tree_verifier_v2: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+Release 2.0 is commit 150f7b1. What changes for the SoC top is in
 ``doc/integration.rst`` (Release 2.0).
 
 1.1

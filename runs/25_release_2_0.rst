@@ -44,9 +44,16 @@ Level       SHA-256 of ``final.gds``
 The 1.0 and 1.1 GDS keep the SHA-256 of their releases, and the 2.0 GDS
 equals run 24's byte for byte.
 
+``signoff run signoff/tree_verifier_v2.toml --release`` then ran on the same
+build in 1,720 s (report ``release: true``, nothing left out or open):
+
+::
+
+    SIGNOFF PASS tree_verifier_v2: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
 Not checked
 -----------
 
-``signoff run signoff/tree_verifier_v2.toml --release`` was still running
-when this record was written, and its line is added to ``doc/releases.rst``
-when it ends.
+The ``--release`` runs of 1.0 and 1.1 were not repeated; their levels
+passed ``make signoff`` and rebuilt their released GDS.
