@@ -78,11 +78,3 @@ reason = "scan flops and chains are added in the layout; the RTL declares the po
 workload = "+test=workload +engines=3"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-
-# Outline fixed at RTL freeze (runs/22): a 227.61 x 174.96 um core at 53%
-# starting utilization and 1.3:1, in a 229.77 x 177.12 um die (40,696.9 um2).
-# It stands here as the project's own goal until the locked limits take it.
-[[goal]]
-figure = "die_area_um2"
-min = 40696
-max = 40698
