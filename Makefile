@@ -17,7 +17,8 @@ PYTHON ?= python3
 # LEVEL=base builds release 1.0 from rtl/ and flow/. LEVEL=eco1 builds
 # release 1.1: the patches in eco/ applied to a copy of rtl/ and tb/, and
 # the ECO stages on the final database of release 1.0, which must be built
-# first.
+# first. LEVEL=v2 builds release 2.0 (v2/), and LEVEL=eco2 release 2.1, a
+# metal-only ECO on the final database of release 2.0.
 LEVEL ?= base
 BASE_BUILD := build/tree_verifier
 BASE_RTL := $(sort $(wildcard rtl/*.v))
@@ -49,8 +50,19 @@ FLOORPLAN_CHECK := floorplan-check-v2
 BUMPS_FILE := v2/bumps.toml
 HANDOFF_EXTRA = --extra tree_verifier_scan_chains.txt=$(OWN_DIR)/scan_chains.txt
 STAGE_SCRIPTS = $(BUILD)/flow
+else ifeq ($(LEVEL),eco2)
+BUILD ?= build/tree_verifier_eco2
+V2_BUILD := build/tree_verifier_v2
+ECO2_SOURCES := $(BUILD)/src
+V2_RTL := $(sort $(wildcard v2/rtl/*.v))
+RTL := $(addprefix $(ECO2_SOURCES)/rtl/,$(sort $(notdir $(BASE_RTL) $(V2_RTL))))
+SIGNOFF_CONFIG := signoff/tree_verifier_eco2.toml
+SIGNOFF_OUT ?= build/signoff/tree_verifier_eco2
+OWN_DIR := build/ownchecks_eco2
+BUMPS_FILE := v2/bumps.toml
+STAGE_SCRIPTS = $(BUILD)/flow
 else
-$(error LEVEL is base, eco1 or v2, not $(LEVEL))
+$(error LEVEL is base, eco1, v2 or eco2, not $(LEVEL))
 endif
 
 .PHONY: all synth floorplan place timing ci-flow equivalence early floorplan-check floorplan-check-selftest pictures pictures-routed ir-map clean FORCE
@@ -195,6 +207,11 @@ sources: $(BUILD)/sources.done
 -include v2/layout.mk
 endif
 
+# ECO 2 of release 2.1, on the routed database of release 2.0
+ifeq ($(LEVEL),eco2)
+include eco/eco2.mk
+endif
+
 # GDS
 # The fakeram and fakeregfile macros ship without GDS and keep their LEF
 # abstract. Every other cell must find its drawing, or the merge fails.
@@ -255,7 +272,7 @@ equivalence: $(BUILD)/5_scan_stitch.done
 
 # Constraints and taps before routing, on the placed DEF, or for the ECO
 # level, whose layout CI does not build, on its synthesized netlist
-ifneq ($(LEVEL),eco1)
+ifeq ($(filter eco1 eco2,$(LEVEL)),)
 EARLY_DEF ?= $(BUILD)/5_scan_stitch.def
 early: $(BUILD)/5_scan_stitch.done
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
@@ -443,6 +460,9 @@ own-check-clock_skew:
 # The ECO level keeps release 1.0's floorplan, whose stage it reads.
 ifeq ($(LEVEL),eco1)
 own-check-utilization: BUILD := $(BASE_BUILD)
+endif
+ifeq ($(LEVEL),eco2)
+own-check-utilization: BUILD := $(V2_BUILD)
 endif
 own-check-utilization:
 	mkdir -p $(OWN_DIR)

@@ -168,7 +168,7 @@ Offset  Name          Acc  Reset Fields
 0x018   CHANNEL       RW C 0     [7:0] channel number, enters MAC word 15
 0x020   ERROR_COUNT   R    0     errors logged since reset, saturates at 0xFFFFFFFF
 0x024   ERROR_LINE    R    0     [31:0] line index of the last error, or slot tag for STALE_FILL
-0x028   ERROR_INFO    RW   0     [7:0] line [39:32], [15:8] status, [31] valid; write 1 to [31] clears it
+0x028   ERROR_INFO    RW   0     [7:0] line [39:32], [15:8] status, [30] overrun (2.1), [31] valid; write 1 clears
 0x100   KEY0..KEY15   W C  0     key word j at 0x100 + 4j; reads return 0
 0x140   ROOT          RW C 0     root counter k: [31:0] at 0x140 + 8k, [55:32] in [23:0] at 0x144 + 8k
 ======= ============= ==== ===== =========================================================================
@@ -240,6 +240,35 @@ ERROR_INFO, setting ERROR_INFO.valid. Errors that occur in the same cycle are
 logged one after another, in a free order. If an error is logged in the cycle
 that a write clears ERROR_INFO.valid, the error wins and valid stays 1.
 
+Overrun
+~~~~~~~
+
+ERROR_INFO[30] is ``overrun``, present from release 2.1 (releases 1.0, 1.1
+and 2.0 read 0 there and ignore a write to it). It shows that a logged error
+was overwritten before firmware had read it and cleared ``valid``.
+
+* ``overrun`` is set in a cycle in which an error is logged while ``valid``
+  is 1 and no accepted write of that cycle clears ``valid``. An error logged
+  in the cycle of such a clear does not set it, since the entry that it
+  replaces has been read.
+* An accepted write to ERROR_INFO with bit 30 set clears ``overrun`` only if
+  ``valid`` was already 0 before that write. A write of 1 to bit 31 alone
+  leaves ``overrun`` as it is, and a write of 0xC000_0000 while ``valid`` is
+  1 clears ``valid`` and leaves ``overrun``.
+* When an error sets ``overrun`` in the cycle of a write that would clear
+  it, the set wins and ``overrun`` stays 1, as ``valid`` does.
+* ``rst_core_n`` clears it with the rest of the error log; ``rst_fabric_n``
+  alone leaves it.
+* ERROR_INFO reads return it in bit 30, beside ``valid``, status and line.
+
+Firmware reads the log in this order: read ERROR_INFO (and ERROR_LINE),
+write 1 to bit 31 to clear ``valid``, read ERROR_INFO again, and then, if
+``overrun`` is 1 and ``valid`` is 0, write 1 to bit 30 to clear ``overrun``.
+An error logged between the first read and the clear of ``valid`` sets
+``valid`` again, or ``overrun`` where it overwrote an unread entry, and the
+second read shows it. While errors keep arriving ``overrun`` stays set, which
+errs on the safe side; ERROR_COUNT still counts every error.
+
 Collisions and order
 --------------------
 
@@ -271,7 +300,7 @@ Reset           Minimum length                 Effect
 =============== ============================== ====================================================
 rst_core_n      16 cycles of clk_core          every core register: cache slots invalid, walks dropped,
                                                configuration to reset values, lock cleared,
-                                               error log cleared
+                                               error log cleared (overrun too)
 rst_fabric_n    8 cycles of clk_fabric         AHB slave and the fabric half of the bridge
 =============== ============================== ====================================================
 
@@ -282,7 +311,7 @@ ends. A core reset alone drops every walk, and lookups accepted before it
 get no answer. A fabric reset alone drops the transfer that its side of the
 bridge holds. A write that the core side had already taken completes, and
 otherwise it is not performed. The core never performs a partial or
-corrupted write. A fabric reset alone leaves the configuration and the lock
+corrupted write. A fabric reset alone leaves the configuration, the lock and the error log (overrun too)
 as they are. A core reset in any cycle of a locking CONTROL write leaves the
 block unlocked with its configuration at reset values: the write is either
 performed and then cleared by the reset, or answered with ERROR.

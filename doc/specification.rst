@@ -861,6 +861,39 @@ The change was made as an ECO on the routed database of release 1.0
 (``eco/``). The RTL of 1.0 stays in ``rtl/``, and the ECO's patch makes the
 1.1 RTL from a copy of it.
 
+Error-log overrun
+-----------------
+
+Release 2.1 adds ``overrun`` to ERROR_INFO (bit 30), so that firmware sees
+an error that overwrote an unread log entry, or that arrived between its
+read of ERROR_INFO and its clear of ``valid``. Releases 1.0, 1.1 and 2.0
+read 0 in bit 30. The register map and firmware's order are in
+doc/interface.rst (Overrun).
+
+``overrun`` is one flop in the core domain beside the error log. Its next
+value is
+
+* 0 in reset (the synchronized core reset, which clears the whole log);
+* otherwise 1 when an error is logged while ``valid`` is 1 and no accepted
+  write of that cycle clears ``valid`` (write to ERROR_INFO with bit 31);
+* otherwise 0 when an accepted write to ERROR_INFO has bit 30 set while
+  ``valid`` is 0 before the write;
+* otherwise its present value.
+
+The set therefore wins over a clear in the same cycle, as it does for
+``valid``. Bit 30 is cleared only while ``valid`` was already 0, so a single
+write of 0xC000_0000, sent after an error was logged over the entry that
+firmware read, clears ``valid`` and keeps ``overrun`` (design review X3). The
+error log takes one error a cycle, since the response unit's arbiter already
+logs same-cycle errors one after another, so no same-cycle term is needed.
+A fabric reset alone keeps ``overrun``, as it keeps the rest of the log.
+
+The change is ECO 2, made in metal only on the routed database of release
+2.0, with the spare cells that 2.0 placed for it (``eco/``; the stage and
+its figures are in runs/ and doc/releases.rst). The RTL of 2.0 stays in
+``v2/rtl/``; ``eco/eco2_rtl.patch`` makes the 2.1 RTL from a copy of 2.0's
+assembled sources.
+
 Resets
 ------
 
@@ -874,7 +907,7 @@ reset, so outputs only switch on their clock edge, and no port accepts a
 transfer while the logic behind it is in reset.
 
 A core reset alone clears the cache, the walks, the engines, the pipelines,
-the configuration, the configuration lock (1.1) and the error log. Lookups accepted before it get no answer.
+the configuration, the configuration lock (1.1) and the error log with its overrun flag (2.1). Lookups accepted before it get no answer.
 The memory side is reset by the same pin and discards the fetches in flight,
 so no fill of an old walk can land in a reused slot. The AHB side does not hang
 on a core reset. An access that the bridge was carrying is answered with
