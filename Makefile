@@ -61,6 +61,11 @@ SIGNOFF_OUT ?= build/signoff/tree_verifier_eco2
 OWN_DIR := build/ownchecks_eco2
 BUMPS_FILE := v2/bumps.toml
 STAGE_SCRIPTS = $(BUILD)/flow
+ECO2_PATCH_LIST := $(BUILD)/reports/eco2/patch.txt
+SCAN_PATCH = --patch $(ECO2_PATCH_LIST)
+HANDOFF_EXTRA = --extra tree_verifier_scan_chains.txt=$(OWN_DIR)/scan_chains.txt \
+	--extra tree_verifier_mask_layers.txt=$(BUILD)/reports/eco2/mask_layers.txt \
+	--extra tree_verifier_spares.txt=$(BUILD)/reports/eco2/spares_left.txt
 else
 $(error LEVEL is base, eco1, v2 or eco2, not $(LEVEL))
 endif
@@ -365,8 +370,9 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # The test command: lock, design and the bench's runs on the RTL of every
-# release, with coverage and mutants on release 1.0 (the derivative's run in
-# its whole sign-off run), and the derivative's unit tests
+# release, with coverage and mutants on release 1.0 (the derivative's and
+# its ECO's run in their whole sign-off runs), and the derivative's unit
+# tests on the RTL of 2.0 and 2.1
 test:
 	$(PYTHON) model/test_tree_model.py
 	$(PYTHON) model/make_cases.py --check
@@ -376,15 +382,20 @@ test:
 	$(OWN_MAKE) sources LEVEL=v2
 	signoff run signoff/tree_verifier_v2.toml --only lock,design,bench --out build/signoff/test_v2
 	$(OWN_MAKE) unit-v2 LEVEL=v2
+	$(OWN_MAKE) sources LEVEL=eco2
+	signoff run signoff/tree_verifier_eco2.toml --only lock,design,bench --out build/signoff/test_eco2
+	$(OWN_MAKE) unit-eco2 LEVEL=eco2
 
 # Every level from a clean checkout to GDS, then the whole sign-off
-# Release 1.0 first, because ECO 1 starts from its final database. A level
+# Release 1.0 first, because ECO 1 starts from its final database, and 2.0
+# before ECO 2 for the same reason. A level
 # that fails still lets the next one run, and the target fails at the end.
 .PHONY: signoff-level
 signoff:
 	status=0; $(OWN_MAKE) signoff-level LEVEL=base || status=1; \
 		$(OWN_MAKE) signoff-level LEVEL=eco1 || status=1; \
-		$(OWN_MAKE) signoff-level LEVEL=v2 || status=1; exit $$status
+		$(OWN_MAKE) signoff-level LEVEL=v2 || status=1; \
+		$(OWN_MAKE) signoff-level LEVEL=eco2 || status=1; exit $$status
 
 signoff-level: gds views
 	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl $(BUMPS_FILE)
@@ -473,7 +484,7 @@ own-check-bench_figures:
 	$(PYTHON) signoff/checks/bench_figures.py $(SIGNOFF_OUT)/report.json
 
 own-check-scan_shift: $(OWN_CELLS)
-	$(PYTHON) signoff/checks/scan_chains.py $(BUILD) $(OWN_DIR)/scan_chains.f $(OWN_DIR)/scan_chains.txt
+	$(PYTHON) signoff/checks/scan_chains.py $(BUILD) $(OWN_DIR)/scan_chains.f $(OWN_DIR)/scan_chains.txt $(SCAN_PATCH)
 	printf '%s\n' $(BUILD)/final.v $(MACRO_MODELS) $(OWN_CELLS) signoff/checks/scan_shift_tb.v '-f $(OWN_DIR)/scan_chains.f' > $(OWN_DIR)/scan_shift.f
 	status=0; $(call scan_shift_sim,$(OWN_DIR)/scan_shift.f,$(OWN_DIR)/scan_shift.log) || status=$$?; \
 		$(OWN_RESULT) scan_shift $(OWN_DIR)/scan_shift.log $$status
@@ -549,6 +560,11 @@ own-checks-selftest: $(OWN_CELLS) $(BUILD)/views.done
 
 	$(PYTHON) signoff/checks/bad_inputs.py netlist $(BUILD)/final.v $(BAD_DIR)/scan_build/final.v
 	$(call expect_fail,scan_shift,[1-9],BUILD=$(BAD_DIR)/scan_build)
+
+ifeq ($(LEVEL),eco2)
+	sed 's/^used spare_13_flop /used spare_14_flop /' $(ECO2_PATCH_LIST) > $(BAD_DIR)/other_spare_patch.txt
+	$(call expect_fail,scan_shift,untraced every-chain,SCAN_PATCH="--patch $(BAD_DIR)/other_spare_patch.txt")
+endif
 
 	$(PYTHON) signoff/checks/bad_inputs.py rtl rtl $(BAD_DIR)/rtl
 	$(call expect_fail,four_state,[1-9],RTL="$$(echo $(BAD_DIR)/rtl/*.v)")

@@ -4,9 +4,10 @@
 The chains are written as a list for test, each chain's flops in shift order
 from scan_in with the inversions on the way, and the shift test takes its
 lengths and polarities from that list. Spare flops (spare_*) stand on no
-chain, and the check fails if one does.
+chain, and the check fails if one does, unless an ECO's patch list names it
+as a used spare flop; such a flop must then stand on a chain.
 
-Usage: scan_chains.py BUILD_DIR OUT.f [LIST.txt]
+Usage: scan_chains.py BUILD_DIR OUT.f [LIST.txt] [--patch PATCH_LIST]
 """
 
 import re
@@ -22,13 +23,29 @@ PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_S?L$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_S?L$")
 
 
-def read_netlist(path):
+def is_spare(name, used):
+    plain = name.lstrip("\\").strip()
+    return plain.startswith("spare_") and plain not in used
+
+
+def read_used_spares(path):
+    used = set()
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 3 and fields[0] == "used" and SCAN_FLOP.match(fields[2]):
+            used.add(fields[1])
+    if not used:
+        raise ValueError(f"{path} names no used spare flop")
+    return used
+
+
+def read_netlist(path, used):
     loads = defaultdict(list)
     outputs = {}
     flops = 0
     for cell, name, body in INSTANCE.findall(path.read_text()):
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
-        if SCAN_FLOP.match(cell) and not name.lstrip("\\").startswith("spare_"):
+        if SCAN_FLOP.match(cell) and not is_spare(name, used):
             flops += 1
         for pin, net in pins.items():
             if pin not in ("Y", "QN", "Q"):
@@ -83,12 +100,22 @@ def read_list(path):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: scan_chains.py BUILD_DIR OUT.f [LIST.txt]")
+    arguments = sys.argv[1:]
+    patch = None
+    if "--patch" in arguments:
+        index = arguments.index("--patch")
+        if index + 1 >= len(arguments):
+            sys.exit("usage: scan_chains.py BUILD_DIR OUT.f [LIST.txt] [--patch PATCH_LIST]")
+        patch = Path(arguments[index + 1])
+        del arguments[index:index + 2]
+    if len(arguments) not in (2, 3):
+        sys.exit("usage: scan_chains.py BUILD_DIR OUT.f [LIST.txt] [--patch PATCH_LIST]")
+    sys.argv[1:] = arguments
     netlist = Path(sys.argv[1]) / "final.v"
     chain_list = Path(sys.argv[3]) if len(sys.argv) == 4 else Path(sys.argv[2]).with_suffix(".txt")
     try:
-        loads, outputs, flop_count = read_netlist(netlist)
+        used = read_used_spares(patch) if patch else set()
+        loads, outputs, flop_count = read_netlist(netlist, used)
         chains = []
         for chain in range(CHAINS):
             port = f"scan_out[{chain}]"
@@ -102,7 +129,7 @@ def main():
                     break
                 if flop in members:
                     raise ValueError(f"chain {chain} loops at {flop}")
-                if flop.lstrip("\\").startswith("spare_"):
+                if is_spare(flop, used):
                     raise ValueError(f"chain {chain} holds the spare flop {flop}")
                 members.append(flop)
                 inversions += 1
