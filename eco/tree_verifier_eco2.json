@@ -66,7 +66,7 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=bridge",
-      "+test=registers +lock",
+      "+test=registers +lock +overrun",
       "+test=model",
       "+test=random +seed=1"
     ]

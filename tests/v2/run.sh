@@ -8,7 +8,7 @@ set -u
 simulation=$1
 cells=$2
 out=$3
-sources=build/tree_verifier_v2/src
+sources=${UNIT_SOURCES:-build/tree_verifier_v2/src}
 jobs=4
 
 if [ ! -d "$sources/rtl" ] || [ ! -f "$cells" ]; then
