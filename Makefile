@@ -62,6 +62,7 @@ OWN_DIR := build/ownchecks_eco2
 BUMPS_FILE := v2/bumps.toml
 STAGE_SCRIPTS = $(BUILD)/flow
 ECO2_PATCH_LIST := $(BUILD)/reports/eco2/patch.txt
+HANDOFF_NEEDS = $(BUILD)/views.done $(BUILD)/reports/eco2/mask_layers.txt $(BUILD)/reports/eco2/spares_left.txt
 SCAN_PATCH = --patch $(ECO2_PATCH_LIST)
 HANDOFF_EXTRA = --extra tree_verifier_scan_chains.txt=$(OWN_DIR)/scan_chains.txt \
 	--extra tree_verifier_mask_layers.txt=$(BUILD)/reports/eco2/mask_layers.txt \

@@ -88,3 +88,10 @@ $(BUILD)/views.done: | $(ECO2_SHARED:%=$(ECO2_FLOW)/%.tcl) $(ECO2_FLOW)/settings
 
 .PHONY: final
 final: $(BUILD)/final.done
+
+# Mask layers of the ECO against 2.0's GDS, for the hand-off
+include flow/mask_layers.mk
+$(ECO2_DIR)/mask_layers.txt: $(BUILD)/final.gds $(V2_BUILD)/final.gds flow/mask_layers.py
+	$(PYTHON) flow/mask_layers.py $(V2_BUILD)/final.gds $(BUILD)/final.gds --out $@.new --threads $(MASK_LAYERS_THREADS)
+	mv $@.new $@
+include eco/eco2_pictures.mk
