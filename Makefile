@@ -565,6 +565,7 @@ own-checks-selftest: $(OWN_CELLS) $(BUILD)/views.done
 ifeq ($(LEVEL),eco2)
 	sed 's/^used spare_13_flop /used spare_14_flop /' $(ECO2_PATCH_LIST) > $(BAD_DIR)/other_spare_patch.txt
 	$(call expect_fail,scan_shift,untraced every-chain,SCAN_PATCH="--patch $(BAD_DIR)/other_spare_patch.txt")
+	$(OWN_MAKE) mask-layers-selftest BASE_GDS=$(V2_BUILD)/final.gds ECO_GDS=$(BUILD)/final.gds MASK_BAD_DIR=$(BAD_DIR)/mask_layers
 endif
 
 	$(PYTHON) signoff/checks/bad_inputs.py rtl rtl $(BAD_DIR)/rtl

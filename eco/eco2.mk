@@ -63,7 +63,7 @@ eco2-equivalence: $(BUILD)/eco2_equivalence.done
 ECO2_FROZEN_LAYERS := M6,M7,M8,M9,V5,V6,V7,V8,V9
 
 $(BUILD)/final.hash: $(BUILD)/eco2_logic.hash FORCE
-	$(call input_hash,$@,final eco2,$(BUILD)/eco2_logic.hash eco/eco2_layout.tcl eco/eco2_patch.tcl eco/upper_layers.py \
+	$(call input_hash,$@,final eco2,$(BUILD)/eco2_logic.hash eco/eco2_layout.tcl eco/eco2_patch.tcl tools/eco_routing.tcl eco/upper_layers.py \
 		eco/rerouted_nets.py v2/settings.tcl $(SETTINGS) $(CORNERS) $(SDC))
 
 $(BUILD)/final.done: $(BUILD)/final.hash $(BUILD)/eco2_equivalence.done

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] v2 settings.tcl]
 source [file join $repo_dir flow corners.tcl]
+source [file join $repo_dir tools eco_routing.tcl]
 
 set ::clock_tree_built 1
 load_stage_corners base
@@ -43,7 +44,7 @@ foreach line [split [string trim [exec grep {^net_} $report_dir/patch.txt]] "\n"
     if {[lindex $line 0] eq "net_tapped" && [above_m5 [net_layers [$block findNet $name]]]} continue
     lappend low_nets $name
 }
-set_net_routing -layers M2-M5 [get_nets $low_nets]
+eco_hold_layers [get_nets $low_nets] M2-M5
 global_route -end_incremental
 
 # Hold before routing
@@ -83,9 +84,8 @@ if {$worst < $hold_margin} { error [format "eco2: hold %.1f ps before routing, u
 # above its top layer; the guides of the new connections keep them on M2
 # to M5, and the stage's last check holds every shape above M5 to 2.0's.
 set first_nets [lsort -unique [concat $touched $rerouted]]
-detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-    -first_nets $first_nets
-if {[check_wiring -verbose]} { error "eco2: the wiring has opens or dead ends" }
+eco_detailed_route $report_dir/drc.rpt M2 M7 $first_nets
+eco_check_wiring
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set unrouted 0
