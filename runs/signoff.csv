@@ -35,6 +35,24 @@ tree_verifier_eco1,setup_slack_ns,0.030982
 tree_verifier_eco1,synth_cells,69982
 tree_verifier_eco1,timed_endpoints,92469
 tree_verifier_eco1,wire_length_um,1.14247e+06
+tree_verifier_eco2,bench_cycles,15375
+tree_verifier_eco2,bench_hit_latency_cycles,4
+tree_verifier_eco2,bench_virus_end_ns,13565
+tree_verifier_eco2,bench_virus_start_ns,11292.5
+tree_verifier_eco2,bench_walk_interval_cycles,34.65
+tree_verifier_eco2,cell_area_um2,8931.34
+tree_verifier_eco2,core_area_um2,39822.6
+tree_verifier_eco2,die_area_um2,40696.9
+tree_verifier_eco2,excepted_endpoints,24186
+tree_verifier_eco2,exceptions,13
+tree_verifier_eco2,hold_slack_ns,0.005269
+tree_verifier_eco2,max_delays_ns,13.409
+tree_verifier_eco2,period_ns,0.909
+tree_verifier_eco2,power_mw,78.4312
+tree_verifier_eco2,setup_slack_ns,0.038517
+tree_verifier_eco2,synth_cells,48285
+tree_verifier_eco2,timed_endpoints,63207
+tree_verifier_eco2,wire_length_um,919333
 tree_verifier_v2,bench_cycles,15375
 tree_verifier_v2,bench_hit_latency_cycles,4
 tree_verifier_v2,bench_virus_end_ns,13565

@@ -10,6 +10,17 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# ECO 2 on release 2.0
+# Metal only: every cell of 2.0, its place and the fill stay, and the wires,
+# vias and fill above M5 too. The overrun register is spare_13_flop, which
+# keeps its name.
+
+[frozen]
+start = "build/tree_verifier_v2/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "ECO 2 is made of 2.0's spare cells and routed on M2 to M5 only"
+
 # Structure
 
 [[allow]]
@@ -78,3 +89,29 @@ reason = "scan flops and chains are added in the layout; the RTL declares the po
 workload = "+test=workload +engines=3"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# Figures of the ECO
+# Bounds from the patch list in runs/26_eco2_overrun.rst: no cell added,
+# removed, resized or moved. Rerouted: the 14 nets of 2.0 whose pins the
+# patch changes and the 10 nets that it adds; the trial run rerouted no
+# neighbour.
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
