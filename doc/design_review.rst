@@ -9,7 +9,9 @@ to S6, a review of the closed layout rows C1 and C2, and the review of
 ECO 1 (the configuration lock of release 1.1) rows E1 to E4. The review of
 the plan for release 2.0 gave rows V1 to V4, and a second review of the
 restructure, worked by hand from the plan and the 1.1 RTL, rows D1 to D12.
-Row T1 is a fault that the derivative's unit testbench found.
+Row T1 is a fault that the derivative's unit testbench found. The review of
+ECO 2 (the overrun bit of release 2.1) gave rows X1 to X5, and rows W1 to W3
+are what the ECO's own runs found.
 Where the RTL meets a finding by other means than the plan, the fix column
 describes the RTL.
 
@@ -420,3 +422,81 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        with L[2] set, which no leaf tag has, so L2 cannot match it.
      - ``tests/v2`` cases ``alias_beside_hit`` and ``mixed_traffic`` (wrong
        counters in every seed from 1 to 9 before the fix, none after)
+   * - X1
+     - Any name for the overrun flop fails a check: the ECO stage's
+       equivalence pairs registers by name, the scan check raises on a spare
+       flop in a chain, and a renamed instance reads as a cell removed and
+       one added in the frozen check.
+     - high
+     - The flop keeps the name ``spare_13_flop``, its D takes the register's
+       next value in the RTL's polarity, and the patch list pairs it with
+       ``u_registers.error_info_overrun$_SDFFE_PP0P_``; the equivalence step
+       compares a copy of the netlist with that name (``eco/pair_registers.py``).
+       The scan check takes the patch list and accepts only the spare flops
+       that it uses.
+     - Equivalence of the logic stage (equivalent); scan check on 2.1
+       (16 chains, chain 3 741 flops) and its self-test with another spare
+       named (fails); frozen check, cells added, removed and resized 0
+       (run 26)
+   * - X2
+     - A chain link chosen by distance needs hold that spare buffers cannot
+       give on a block with +4.3 ps of hold.
+     - high
+     - The flop goes between two consecutive flops of chain 3 on its own leaf
+       (``clknet_leaf_164_clk_core``, ``u_lookup.l2_log`` then
+       ``u_response.log_head[0]``). Every input of the patch and every path
+       through a tapped or rerouted net is timed at the fast corner before
+       routing, and the stage fails under 10 ps.
+     - ``reports/eco2/hold_before_route.txt`` of the ECO stage: worst 36.1 ps
+       (the flop's SI), both links 36.1 and 42.9 ps (run 26)
+   * - X3
+     - One write of 0xC000_0000 could clear an unread entry and its overrun
+       together.
+     - medium
+     - Bit 30 clears ``overrun`` only while ``valid`` was already 0, and
+       doc/interface.rst gives firmware's order.
+     - ``+test=registers +lock +overrun``, case d; mutant
+       ``clear_ignores_valid`` killed
+   * - X4
+     - Rerouting whole nets changes the frozen M6 to M9.
+     - medium
+     - Tapped nets keep their wires, nets that lose a pin are routed again
+       only if their 2.0 wires lie at or below M5, new routes are held to M2
+       to M5, and the stage fails on any shape above M5 that differs from
+       2.0's (``eco/upper_layers.py``). The bound on rerouted nets comes from
+       the patch list and the trial run.
+     - Stage check and frozen layers M6 to M9 and V5 to V9 (run 26), mask
+       layer list of the GDS
+   * - X5
+     - A new bench run would be a thirteenth.
+     - medium
+     - The overrun cases run inside the register run under ``+overrun``.
+     - ``+test=registers +lock +overrun`` (run 26)
+   * - W1
+     - Two taps in the first trial ran on M6: the D net of ``tree_base[30]``
+       (``net1510``) and a scan_en branch (``net325``). The router joined
+       the new pins with new M6 wire, and with those nets held to M2 to M5 it
+       routed their M6 wires anew below M6. Either way the frozen layers
+       change.
+     - medium
+     - The patch takes ``net1509``, the inverted net one inverter before
+       ``net1510``, and the nearest scan_en branch whose wires lie at or below
+       M5. Every net of the patch is held to M2 to M5.
+     - Stage check on the upper layers (run 26)
+   * - W2
+     - A top routing layer of M5 for the router's last step routes anew every
+       net with wire above it: 8,860 nets in a trial, which did not finish in
+       15 minutes.
+     - medium
+     - The router keeps 2.0's layers (M2 to M7), and the guides and the
+       per-net layers of the patch keep the new wires on M2 to M5.
+     - Trial log in run 26
+   * - W3
+     - A set and a clear of ``overrun`` in one cycle cannot happen: a set
+       needs ``valid`` at 1 and a clear needs it at 0 before the write. The
+       rule that the set wins cannot be seen at the ports.
+     - low
+     - None needed. The bench tests the nearest cases (an error in the cycle
+       of a bit-30 write with ``valid`` at 1 and at 0).
+     - ``+test=registers +lock +overrun`` case f; mutant ``clear_over_set``
+       proved equal to the RTL

@@ -11,6 +11,37 @@ The ports, handshakes, status codes and registers are specified in
 ``interface.rst``, and the design itself in ``specification.rst``. These notes
 cover what the top must provide and what it gets.
 
+Release 2.1
+-----------
+
+Release 2.1 (``make LEVEL=eco2``, sign-off level ``tree_verifier_eco2``) is
+release 2.0 with one metal-only ECO, the overrun bit of the error log. For
+the SoC top these things change:
+
+* The register map has ERROR_INFO[30], ``overrun`` (``interface.rst``,
+  Overrun). Releases 1.0, 1.1 and 2.0 read 0 there and ignore a write.
+* Firmware reads the log in a new order: read ERROR_INFO, write 1 to bit 31
+  to clear ``valid``, read ERROR_INFO again, and then write 1 to bit 30 to
+  clear ``overrun`` once ``valid`` reads 0. A write of 0xC000_0000 while
+  ``valid`` is 1 clears only ``valid``.
+* ``rst_core_n`` clears ``overrun`` with the rest of the log, and
+  ``rst_fabric_n`` alone keeps it.
+
+The pins, their order and shapes, the outline, the power grid and the bumps
+are 2.0's, and the abstract LEF of 2.1 equals 2.0's byte for byte. The GDS
+differs from 2.0's only on M2 to M5 and V1 to V4 (``tree_verifier_mask_layers.txt``
+of the hand-off, the ECO's mask set). In the timing models the area and the
+arcs are 2.0's, and every value moves by 0.12 ps or less at the slow corner
+and 0.06 ps or less at the fast one, because the overrun flop joins the
+registers whose mean clock arrival sets the ports' reference. Power, IR drop
+and the virus activity are 2.0's to the figures given (78.4 mW, 1.22% VDD,
+1.14% VSS). The scan chains are 2.0's with the overrun flop
+(``spare_13_flop``) in chain 3, which now holds 741 flops with one more
+inversion (``tree_verifier_scan_chains.txt``). The hand-off adds
+``tree_verifier_spares.txt``, the spare cells left: 485 in 45 groups, groups
+13 and 19 used (``runs/img/spare_reach_v2_1.png``). The figures are from run
+26 (``runs/26_eco2_overrun.rst``).
+
 Release 2.0
 -----------
 
@@ -94,17 +125,30 @@ that every register lies within about 20 um of a group (``v2/README.rst``,
 tie cells and every output is open. Each spare flop's clock pin is on a
 ``clk_core`` leaf of the tree, and its D, SI and SE are tied.
 
-A metal-only change takes the cells it needs from the nearest group, on the
-routed database of the release. The gates and their tie nets are
+A metal-only change takes the cells it needs from the nearest groups, on
+the routed database of the release. The gates and their tie nets are
 ``dont_touch``, which the change clears on the cells it uses. It then takes
-their inputs off the tie net, joins inputs and outputs to the nets of the
-change, destroys the wires of every net whose pins changed, and routes those
-nets again incrementally. No cell is added, moved or resized, so only the
-metal and via layers of the GDS change. A spare flop takes its data on D and
-keeps SE and SI tied, so it stays off the chains and the chain list holds. The
-change is then checked against the patched RTL by equivalence, and its
-sign-off configuration keeps the placement frozen and bounds the nets
-rerouted, as ECO 1 did for release 1.1.
+their inputs off the tie net and joins inputs and outputs to the nets of the
+change. A net that loses a pin has its wires destroyed and is routed again,
+and only if its wires lie at or below M5. A net that only gains a pin keeps
+its wires, and the router joins the pin to them. Taps are chosen on nets
+with no wire above M5, and the new wires are held to M2 to M5, so the masks
+of M6 and above and V5 and above are reused. No cell is added, moved or
+resized, so only those metal and via layers of the GDS change, which a
+layer-by-layer XOR of the two GDS files confirms.
+
+A spare flop that becomes a register keeps full scan. Its SE joins the
+nearest branch of the ``scan_en`` tree, and it goes between two consecutive
+flops of a ``clk_core`` chain that hang on its own clock leaf net, so that
+both new scan links stay inside one leaf and hold without buffers. That chain
+grows by one flop and one inversion, and the chain list of the hand-off
+follows. The flop keeps its spare name. The patch list names it as used and
+pairs it with the synthesized register, so the equivalence check compares
+the two and the scan check accepts it in a chain, while any other spare
+flop in a chain still fails the check. The change is then checked against
+the patched RTL by equivalence, and its sign-off configuration keeps the
+base layers frozen, freezes M6 to M9 and V5 to V9, and bounds the nets
+rerouted. Release 2.1 is the first such change (below).
 
 Release 1.1
 -----------
@@ -454,6 +498,18 @@ clock edge.
 
 Known weaknesses
 ----------------
+
+Of release 2.1, beside 2.0's below, which it keeps:
+
+* The rule that a set of ``overrun`` wins over a clear in the same cycle
+  cannot be seen at the ports, because a set needs ``valid`` at 1 and a
+  clear needs it at 0. The hand-made mutant that reverses the priority
+  survives and is proved equal to the RTL (design review W3).
+* Hold at FF is +5.3 ps, 2.0's worst path moved by 1.0 ps through the ports'
+  reference register, not by the change.
+* Groups 13 and 19 lost cells to ECO 2, so the 20 um reach of a complete
+  group no longer holds around them; the picture shows 2.0's reach with the
+  used groups marked.
 
 Of release 2.0:
 

@@ -41,6 +41,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 23 2.0 first layout      sign-off          +55.5    0         +8.6      --         0     39,823 core, 55.3%
 24 2.0 sign-off          sign-off          +38.5    0         +4.3      --         0     39,823 core, 55.2%
 25 release 2.0 run       sign-off          +38.5    0         +4.3      --         0     39,823 core, 55.2%
+26 ECO 2, overrun (2.1)  sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -77,7 +78,10 @@ tests then found a fault in, and run 24 the whole run with ``--record`` on
 the corrected netlist, which ends in SIGNOFF PASS. Run 25 is the release
 run of 2.0, ``make signoff`` of all three levels on a fresh clone of commit
 150f7b1, which rebuilt run 24's layout byte for byte; its row gives the 2.0
-level.
+level. Run 26 is ECO 2, the overrun bit of release 2.1, made in metal only
+with 2.0's spare cells on 2.0's routed database, and its whole sign-off run
+with ``--record`` (``tree_verifier_eco2``), with the failed routing trials
+that led to its taps.
 
 Records
 -------
@@ -133,6 +137,9 @@ Records
   sign-off run with ``--record``, own checks and hand-off set.
 * ``25_release_2_0.rst``: the release run of 2.0, the three levels' sign-off
   lines and the SHA-256 of the rebuilt GDS files.
+* ``26_eco2_overrun.rst``: ECO 2, its spare cells, taps and chain link,
+  equivalence, hold before routing, the routing trials, the frozen figures,
+  the mask layers, 2.1 against 2.0, 2.0's worst hold paths, and the tests.
 
 Pictures
 --------
@@ -157,3 +164,9 @@ grid below M7. ``img/ir_map.png`` is run 19's static IR drop on the power
 virus, VDD on the left and VSS on the right, in 2 um bins (green no drop,
 yellow half of the 2.4% limit, red at the limit, blue where there is no
 cell pin).
+
+``img/spare_reach_v2_1.png`` (``make pictures-eco2 LEVEL=eco2``) shows
+release 2.0's spare groups over the distance from each 5 um bin to the
+nearest complete group, with a legend from 0 to the 20 um reach and a 50 um
+scale bar. Groups 13 and 19, whose cells ECO 2 used (run 26), are marked
+with the number of cells taken.
