@@ -61,7 +61,9 @@ SIGNOFF_OUT ?= build/signoff/tree_verifier_eco2
 OWN_DIR := build/ownchecks_eco2
 BUMPS_FILE := v2/bumps.toml
 STAGE_SCRIPTS = $(BUILD)/flow
-ECO2_PATCH_LIST := $(BUILD)/reports/eco2/patch.txt
+# The patch list stays that of the level's own build when a self-test points
+# BUILD elsewhere.
+ECO2_PATCH_LIST := build/tree_verifier_eco2/reports/eco2/patch.txt
 HANDOFF_NEEDS = $(BUILD)/views.done $(BUILD)/reports/eco2/mask_layers.txt $(BUILD)/reports/eco2/spares_left.txt
 SCAN_PATCH = --patch $(ECO2_PATCH_LIST)
 HANDOFF_EXTRA = --extra tree_verifier_scan_chains.txt=$(OWN_DIR)/scan_chains.txt \
@@ -469,13 +471,20 @@ own-check-clock_skew:
 	status=0; $(call layout,SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef,signoff/checks/clock_skew.tcl,$(OWN_DIR)/clock_skew.log) || status=$$?; \
 		$(OWN_RESULT) clock_skew $(OWN_DIR)/clock_skew.log $$status
 
-# The ECO level keeps release 1.0's floorplan, whose stage it reads.
+# An ECO level keeps its release's floorplan, whose stage it reads.
+UTILIZATION_BUILD := $(BUILD)
 ifeq ($(LEVEL),eco1)
-own-check-utilization: BUILD := $(BASE_BUILD)
+UTILIZATION_BUILD := $(BASE_BUILD)
 endif
 ifeq ($(LEVEL),eco2)
-own-check-utilization: BUILD := $(V2_BUILD)
+UTILIZATION_BUILD := $(V2_BUILD)
 endif
+own-check-utilization: BUILD := $(UTILIZATION_BUILD)
+# A copy of the floorplan stage without one data macro, for the self-test
+.PHONY: break-utilization
+break-utilization:
+	$(call layout,BAD_DIR=$(BREAK_DIR),signoff/checks/break_utilization.tcl,$(BREAK_LOG))
+
 own-check-utilization:
 	mkdir -p $(OWN_DIR)
 	status=0; $(call layout,,signoff/checks/utilization.tcl,$(OWN_DIR)/utilization.log) || status=$$?; \
@@ -553,7 +562,8 @@ own-checks-selftest: $(OWN_CELLS) $(BUILD)/views.done
 	mkdir -p $(BAD_DIR)/skew_build && ln -sf $(abspath $(BUILD))/final.odb $(BAD_DIR)/skew_build/final.odb
 	$(call expect_fail,clock_skew,[0-9.]*ps .* SPEF ,BUILD=$(BAD_DIR)/skew_build SIGNOFF_OUT=$(BAD_DIR)/skew_signoff)
 
-	$(call layout,BAD_DIR=$(abspath $(BAD_DIR))/floorplan_build,signoff/checks/break_utilization.tcl,$(BAD_DIR)/break_utilization.log)
+	$(OWN_MAKE) break-utilization BUILD=$(UTILIZATION_BUILD) BREAK_DIR=$(abspath $(BAD_DIR))/floorplan_build \
+		BREAK_LOG=$(abspath $(BAD_DIR))/break_utilization.log
 	$(call expect_fail,utilization,[0-9.]*%,BUILD=$(BAD_DIR)/floorplan_build)
 
 	$(PYTHON) signoff/checks/bad_inputs.py bench $(BAD_DIR)/bench_signoff
