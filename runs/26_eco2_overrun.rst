@@ -141,7 +141,13 @@ nets rerouted                                 24
 
 The goal on nets rerouted is 24: the 14 nets of 2.0 whose pins the patch
 changes and the 10 that it adds. The trial that set it rerouted no
-neighbour. The layout stage built again after the routing hook moved into
+neighbour. The 14 are ``_01774_``, ``net10264``, ``net1444``, ``net1509``,
+``net2345``, ``spare_13_tie_flop_net``, ``spare_13_tie_gates_net``,
+``spare_19_tie_gates_net`` and ``u_registers._0229_``, ``_0485_``,
+``_0486_``, ``_0487_``, ``_0534_`` and ``_0814_``; the 10 are
+``u_registers.error_info_overrun_n`` and ``u_registers.eco2_clear_data``,
+``_hold_n``, ``_info_write``, ``_keep``, ``_no_clear``, ``_overrun_next``,
+``_read30_n``, ``_valid_kept`` and ``_valid_kept_n``. The layout stage built again after the routing hook moved into
 ``tools/`` gave the same GDS byte for byte (SHA-256 30c42d98...6fbb72c).
 
 Mask layers (``flow/mask_layers.py``, 2.0 against 2.1, 60 s):
@@ -224,6 +230,11 @@ flop.
 
 Tests
 -----
+
+The reference model holds no registers, so it needs no patch. CI runs the
+lock, design and bench checks of 2.1 and its early sign-off on the
+synthesized netlist; to keep CI near 20 minutes the early sign-off of 1.1
+moved out of CI to ``make signoff``, whose whole run of 1.1 covers it.
 
 The twelve 2.0 bench runs pass unchanged on the patched RTL, because the
 bench's ERROR_INFO checks compare bits 31, 15:8 and 7:0 only. Runs that read
