@@ -1,22 +1,12 @@
 #!/bin/bash
-# Hand-made mutants of ERROR_INFO[30] overrun (ECO 2, release 2.1)
+# Hand-made mutants of ERROR_INFO[30] overrun, each run on the overrun run
 # Usage: eco/eco2_mutants.sh SIMULATION OUT_DIR
-# SIMULATION is the simulator command of the project with @FILES@, @ARGS@ and
-# @LOG@ in place of the file list, the plusargs and the log. OUT_DIR holds
-# files.f, the file list of the testbench on the patched sources with
-# tb/overrun_probe.sv bound in (make eco2-mutants writes it).
+# SIMULATION is the simulator command with @FILES@, @ARGS@ and @LOG@ in place
+# of the file list, the plusargs and the log; OUT_DIR holds files.f.
 #
-# The sign-off's random draw cannot be aimed at the few gates of the change,
-# so each mutant here changes one term of the set, the clear, the reset or
-# the read of overrun, by a sed on a copy of the patched control_registers.v.
-# The unchanged RTL runs first and must pass, with the probe showing that the
-# sweeps of cases b and f put an error into the cycle of the write. Then the
-# overrun run (+test=registers +lock +overrun) runs once for each mutant.
-# A mutant is KILLED when the run ends in BENCH FAIL, and SURVIVED when it
-# ends in BENCH PASS. A sed that changes nothing, a compile error or a run
-# that ends in neither fails the script, since that is no kill. A survivor
-# that yosys proves equal to the unchanged RTL is shown as equivalent; any
-# other survivor fails the script, and wants a better test.
+# A sed that changes nothing, a compile error or a run that ends in neither
+# BENCH PASS nor BENCH FAIL stops the script, since that is no kill. A
+# survivor must be proved equal to the unchanged RTL, or the script fails.
 set -u
 
 simulation=$1
