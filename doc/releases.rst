@@ -1,6 +1,48 @@
 Releases
 ========
 
+2.1
+---
+
+Release 2.0 with ECO 2, the overrun bit of the error log (ERROR_INFO[30]),
+made in metal only on 2.0's routed database with ten of its spare cells
+(groups 13 and 19). Run 26 (``runs/26_eco2_overrun.rst``) is its whole
+sign-off run with ``--record``::
+
+    SIGNOFF PASS tree_verifier_eco2: 29 passed; not applicable: antenna,
+      rebuilt, levels, faults, record
+    frozen: cells added, removed, resized, moved 0, 0, 0, 0; nets rerouted 24;
+      ports, pins, pin order, outline, base layers, clock tree and layers
+      M6 to M9, V5 to V9 unchanged
+    figures: setup_slack_ns=0.038517 hold_slack_ns=0.005269 power_mw=78.43
+      die_area_um2=40696.86 ir_drop_pct=1.22 bench_walk_interval_cycles=34.65
+      bench_hit_latency_cycles=4 placed_cells=54293
+    mask layers against 2.0: M2, M3, M4, M5, V1, V2, V3, V4
+    own checks: slvt_share 9.83%, clock_skew 45.7 ps (macro offset 39.8 ps),
+      utilization 53.06% at 1.301 (2.0's floorplan), bench_figures hit=4
+      walk=34.65, scan_shift (16 chains, longest 741) and four_state pass
+    HANDOFF PASS 19 items (2.0's set, the scan chain list, the mask layers
+      and the spare cells left)
+
+Run 27 (``runs/27_release_2_1.rst``) is the release run from a fresh clone
+of commit ce5ed9a with an empty build folder and ``HOME``. Its ``make
+signoff`` passed all four levels (1.0: 29 passed, 1.1: 30, 2.0: 29, 2.1:
+30), every own check and every hand-off set, rebuilt the 1.0, 1.1 and 2.0
+GDS with their release SHA-256 and the 2.1 GDS byte for byte as run 26's
+(30c42d98...6fbb72c). Its ``signoff run
+signoff/tree_verifier_eco2.toml --release`` then passed (1,675 s, release
+true, nothing left out)::
+
+    SIGNOFF PASS tree_verifier_eco2: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+
+Release 2.1 is commit ce5ed9a.
+
+What changes for the SoC top is in ``doc/integration.rst`` (Release 2.1).
+Still listed: 2.0's items, the hand-made mutant that gives the overrun's
+clear priority over its set (it cannot be seen at the ports, review W3),
+and the spare reach around groups 13 and 19, which lost cells.
+
 2.0
 ---
 

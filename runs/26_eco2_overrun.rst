@@ -276,7 +276,7 @@ LEVEL=eco2``, 9 cases, 8 breaks caught).
 Not checked
 -----------
 
-This run is on the working tree's build. The release run is run 27. The
+This run is on the working tree's build; the release run is run 27. The
 reach picture (``img/spare_reach_v2_1.png``) shows 2.0's reach with groups
 13 and 19 marked; the reach of 2.1 without their used cells is not drawn.
 The gate-level bench of the sign-off run covers the overrun cases, but the

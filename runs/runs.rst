@@ -42,6 +42,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 24 2.0 sign-off          sign-off          +38.5    0         +4.3      --         0     39,823 core, 55.2%
 25 release 2.0 run       sign-off          +38.5    0         +4.3      --         0     39,823 core, 55.2%
 26 ECO 2, overrun (2.1)  sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
+27 release 2.1 run       sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -81,7 +82,10 @@ run of 2.0, ``make signoff`` of all three levels on a fresh clone of commit
 level. Run 26 is ECO 2, the overrun bit of release 2.1, made in metal only
 with 2.0's spare cells on 2.0's routed database, and its whole sign-off run
 with ``--record`` (``tree_verifier_eco2``), with the failed routing trials
-that led to its taps.
+that led to its taps. Run 27 is the release run of 2.1, ``make signoff``
+of all four levels on a fresh clone of commit ce5ed9a, which rebuilt the
+released GDS of 1.0, 1.1 and 2.0 and run 26's 2.1 GDS byte for byte; its
+row gives the 2.1 level.
 
 Records
 -------
@@ -140,6 +144,8 @@ Records
 * ``26_eco2_overrun.rst``: ECO 2, its spare cells, taps and chain link,
   equivalence, hold before routing, the routing trials, the frozen figures,
   the mask layers, 2.1 against 2.0, 2.0's worst hold paths, and the tests.
+* ``27_release_2_1.rst``: the release run of 2.1, the four levels' sign-off
+  lines and the SHA-256 of the rebuilt GDS files.
 
 Pictures
 --------
