@@ -525,16 +525,23 @@ walk-rate: $(OWN_CELLS)
 	done
 
 # Macro enables and lookup_ready stalls in the power-virus phase, seed 1
+# The probe counts the engines' results over the bench's virus window, and
+# the target fails when that share and the bench's port figure are more than
+# one point apart. The bench is the level's own, with its patches applied.
 VIRUS_DIR := build/virus_activity
+VIRUS_TB := $(if $(filter base,$(LEVEL)),tb,$(BUILD)/src/tb)
 
 .PHONY: virus-activity
-virus-activity: $(OWN_CELLS)
+virus-activity: $(OWN_CELLS) $(if $(filter base,$(LEVEL)),,sources)
 	rm -rf $(VIRUS_DIR) && mkdir -p $(VIRUS_DIR)
-	printf '%s\n' $(RTL) $(MACRO_MODELS) $(OWN_CELLS) tb/tree_verifier_tb_pkg.sv tb/tree_verifier_tb.sv \
-		tb/virus_activity_probe.sv > $(VIRUS_DIR)/files.f
+	printf '%s\n' -I$(VIRUS_TB) $(RTL) $(MACRO_MODELS) $(OWN_CELLS) $(VIRUS_TB)/tree_verifier_tb_pkg.sv $(VIRUS_TB)/tree_verifier_tb.sv \
+		$(VIRUS_TB)/virus_activity_probe.sv > $(VIRUS_DIR)/files.f
 	$(call bench_sim,$(VIRUS_DIR)/files.f,+test=workload +engines=$(NUM_ENGINES) +seed=1 +period_ns=0.909,$(VIRUS_DIR)/seed1.log) || true
+	grep -h '^virus phase\|^VIRUS\|^FIGURE virus' $(VIRUS_DIR)/seed1.log
 	grep -q '^VIRUS walk table' $(VIRUS_DIR)/seed1.log || { echo "virus-activity: no figures, see $(VIRUS_DIR)/seed1.log"; exit 1; }
-	grep -h '^virus phase\|^VIRUS' $(VIRUS_DIR)/seed1.log
+	grep -q '^VIRUS engine share at the ports' $(VIRUS_DIR)/seed1.log || { echo "virus-activity: no port figure to compare, see $(VIRUS_DIR)/seed1.log"; exit 1; }
+	if grep -q '^VIRUS ERROR' $(VIRUS_DIR)/seed1.log; then echo "virus-activity: FAIL, see $(VIRUS_DIR)/seed1.log"; exit 1; fi
+	echo "virus-activity: port figure and engine count agree within one point"
 
 # Self-test of the own checks
 # Each check runs through its own target on an input broken on purpose in

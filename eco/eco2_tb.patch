@@ -78,7 +78,7 @@ diff -ruN a/tb/overrun_probe.sv b/tb/overrun_probe.sv
 diff -ruN a/tb/tree_verifier_tb.sv b/tb/tree_verifier_tb.sv
 --- a/tb/tree_verifier_tb.sv
 +++ b/tb/tree_verifier_tb.sv
-@@ -1242,7 +1242,12 @@
+@@ -1257,7 +1257,12 @@
        "reset_fabric": begin watchdog_cycles = 12000; test_reset(1'b0, 1'b1); end
        "reset_both":   begin watchdog_cycles = 12000; test_reset(1'b1, 1'b1); end
        "bridge":       begin watchdog_cycles = 20000; test_bridge(); end
@@ -95,7 +95,7 @@ diff -ruN a/tb/tree_verifier_tb.sv b/tb/tree_verifier_tb.sv
 diff -ruN a/tb/tree_verifier_tests.svh b/tb/tree_verifier_tests.svh
 --- a/tb/tree_verifier_tests.svh
 +++ b/tb/tree_verifier_tests.svh
-@@ -1853,6 +1853,405 @@
+@@ -1894,6 +1894,405 @@
      verify_under_reset_key(8'h6D);
    endtask
  
