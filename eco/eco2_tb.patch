@@ -95,7 +95,7 @@ diff -ruN a/tb/tree_verifier_tb.sv b/tb/tree_verifier_tb.sv
 diff -ruN a/tb/tree_verifier_tests.svh b/tb/tree_verifier_tests.svh
 --- a/tb/tree_verifier_tests.svh
 +++ b/tb/tree_verifier_tests.svh
-@@ -1894,6 +1894,405 @@
+@@ -2042,6 +2042,405 @@
      verify_under_reset_key(8'h6D);
    endtask
  
