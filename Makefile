@@ -187,6 +187,7 @@ $(BUILD)/final.done: $(BUILD)/final.hash $(BUILD)/eco1_equivalence.done
 
 .PHONY: sources
 sources: $(BUILD)/sources.done
+include eco/eco1_tests.mk
 endif
 
 # Derivative of release 2.0

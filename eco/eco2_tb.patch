@@ -78,7 +78,7 @@ diff -ruN a/tb/overrun_probe.sv b/tb/overrun_probe.sv
 diff -ruN a/tb/tree_verifier_tb.sv b/tb/tree_verifier_tb.sv
 --- a/tb/tree_verifier_tb.sv
 +++ b/tb/tree_verifier_tb.sv
-@@ -1257,7 +1257,12 @@
+@@ -1259,7 +1259,12 @@
        "reset_fabric": begin watchdog_cycles = 12000; test_reset(1'b0, 1'b1); end
        "reset_both":   begin watchdog_cycles = 12000; test_reset(1'b1, 1'b1); end
        "bridge":       begin watchdog_cycles = 20000; test_bridge(); end
@@ -95,7 +95,7 @@ diff -ruN a/tb/tree_verifier_tb.sv b/tb/tree_verifier_tb.sv
 diff -ruN a/tb/tree_verifier_tests.svh b/tb/tree_verifier_tests.svh
 --- a/tb/tree_verifier_tests.svh
 +++ b/tb/tree_verifier_tests.svh
-@@ -2042,6 +2042,405 @@
+@@ -2177,6 +2177,405 @@
      verify_under_reset_key(8'h6D);
    endtask
  
