@@ -95,7 +95,7 @@ diff -ruN a/tb/tree_verifier_tb.sv b/tb/tree_verifier_tb.sv
 diff -ruN a/tb/tree_verifier_tests.svh b/tb/tree_verifier_tests.svh
 --- a/tb/tree_verifier_tests.svh
 +++ b/tb/tree_verifier_tests.svh
-@@ -2177,6 +2177,405 @@
+@@ -2251,6 +2251,405 @@
      verify_under_reset_key(8'h6D);
    endtask
  
