@@ -68,7 +68,8 @@ HANDOFF_NEEDS = $(BUILD)/views.done $(BUILD)/reports/eco2/mask_layers.txt $(BUIL
 SCAN_PATCH = --patch $(ECO2_PATCH_LIST)
 HANDOFF_EXTRA = --extra tree_verifier_scan_chains.txt=$(OWN_DIR)/scan_chains.txt \
 	--extra tree_verifier_mask_layers.txt=$(BUILD)/reports/eco2/mask_layers.txt \
-	--extra tree_verifier_spares.txt=$(BUILD)/reports/eco2/spares_left.txt
+	--extra tree_verifier_spares.txt=$(BUILD)/reports/eco2/spares_left.txt \
+	--against 2.1=runs/26_handoff_manifest.txt
 else
 $(error LEVEL is base, eco1, v2 or eco2, not $(LEVEL))
 endif

@@ -5,11 +5,14 @@ Each item is copied from the build folder or from the whole sign-off run
 whose folder is given, under the name that doc/integration.rst lists. The
 IR drop of each rail is written as text (one row a cell supply pin, with its
 drop in millivolts) from the sign-off run's voltage file. A MANIFEST lists
-every item with its size and SHA-256.
+every item with its size and SHA-256, and with --against each item's state
+against an earlier release's MANIFEST (same, changed or new).
 
-The script fails, and leaves no MANIFEST, when any item is missing or empty.
+The script fails, and leaves no MANIFEST, when any item is missing or empty,
+or when the earlier MANIFEST cannot be read.
 
 Usage: handoff.py BUILD_DIR SIGNOFF_DIR OUT_DIR [--volts 0.7] [--extra NAME=PATH ...]
+       [--against RELEASE=MANIFEST]
 """
 import argparse
 import csv
@@ -59,6 +62,22 @@ def drop_text(source, target, supply):
     return rows
 
 
+def earlier_digests(path):
+    """name -> SHA-256 of a MANIFEST that this script wrote"""
+    digests = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 3 or len(fields[2]) != 64:
+                raise ValueError(f"{path}: unreadable line {line.strip()!r}")
+            digests[fields[0]] = fields[2]
+    if not digests:
+        raise ValueError(f"{path}: no items")
+    return digests
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build")
@@ -66,7 +85,18 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--extra", action="append", default=[], help="NAME=PATH, a further item of a level's set")
+    parser.add_argument("--against", help="RELEASE=MANIFEST of an earlier hand-off")
     args = parser.parse_args()
+
+    earlier = None
+    if args.against:
+        release, _, path = args.against.partition("=")
+        try:
+            earlier = earlier_digests(path)
+        except (OSError, ValueError) as error:
+            print(f"handoff: cannot read the MANIFEST of release {release}: {error}")
+            print("HANDOFF FAIL no comparison")
+            return 1
 
     os.makedirs(args.out, exist_ok=True)
     manifest = os.path.join(args.out, "MANIFEST")
@@ -109,13 +139,31 @@ def main():
             print(f"handoff: missing or empty: {entry}")
         print(f"HANDOFF FAIL {len(missing)} of {len(items(args.build, args.signoff, args.extra))} items missing or empty")
         return 1
+    header = "# name\tbytes\tsha256, written by flow/handoff.py"
+    if earlier is not None:
+        header = f"# name\tbytes\tsha256\tagainst release {release}, written by flow/handoff.py"
+        compared = []
+        for line in lines:
+            name, _, digest = line.split("\t")
+            if name not in earlier:
+                state = "new"
+            elif earlier[name] == digest:
+                state = "same"
+            else:
+                state = "changed"
+            compared.append(f"{line}\t{state}")
+        names = {line.split("\t")[0] for line in lines}
+        compared += [f"{name}\t0\t-\tdropped" for name in sorted(earlier) if name not in names]
+        lines = compared
     with open(manifest, "w") as handle:
-        handle.write("# name\tbytes\tsha256, written by flow/handoff.py\n")
+        handle.write(header + "\n")
         handle.write("\n".join(lines) + "\n")
     for line in lines:
-        name, size, _ = line.split("\t")
-        print(f"handoff: {name} {int(size):,} bytes")
-    print(f"HANDOFF PASS {len(lines)} items in {args.out}")
+        fields = line.split("\t")
+        state = f", {fields[3]} against release {release}" if earlier is not None else ""
+        print(f"handoff: {fields[0]} {int(fields[1]):,} bytes{state}")
+    count = sum(1 for line in lines if not line.endswith("\tdropped"))
+    print(f"HANDOFF PASS {count} items in {args.out}")
     return 0
 
 
