@@ -416,7 +416,13 @@ File                                   Use at the top
 ``tree_verifier_virus_activity.tcl``   switching activity of every net in the
                                        power-virus window, from which the power and
                                        IR figures were computed
-``MANIFEST``                           size and SHA-256 of each item
+``tree_verifier_power.txt``            the sign-off run's power in that window, in
+                                       total and by group, with the window's ends
+``tree_verifier_power_instances.tsv``  internal, switching and leakage power of every
+                                       instance in that window, at TT
+``MANIFEST``                           size and SHA-256 of each item, and for
+                                       release 2.1 on whether each item equals the
+                                       2.1 hand-off's
 ====================================== ===============================================
 
 The timing models are written from ``constraints/views.sdc``, which has the

@@ -17,6 +17,7 @@ Usage: handoff.py BUILD_DIR SIGNOFF_DIR OUT_DIR [--volts 0.7] [--extra NAME=PATH
 import argparse
 import csv
 import hashlib
+import json
 import os
 import shutil
 import sys
@@ -44,7 +45,34 @@ def items(build, signoff, extra=()):
         (f"{NAME}_ir_VDD.csv", None),
         (f"{NAME}_ir_VSS.csv", None),
         (f"{NAME}_virus_activity.tcl", os.path.join(signoff, "activity", "activity.tcl")),
+        (f"{NAME}_power.txt", None),
+        (f"{NAME}_power_instances.tsv", os.path.join(signoff, "power", "instances.tsv")),
     ]
+
+
+POWER_FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+                 "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
+
+
+def power_text(report, target):
+    """Write the power figures of the sign-off run, with the run and window that they come from."""
+    with open(report) as handle:
+        run = json.load(handle)
+    figures = run.get("figures", {})
+    items = run.get("checks", {}).get("power", {}).get("items", [])
+    total = [item["text"] for item in items if item.get("name") == "total"]
+    if any(name not in figures for name in POWER_FIGURES) or not total:
+        return False
+    with open(target, "w") as out:
+        out.write(f"# power in the power-virus window of sign-off run {run.get('name', '?')}, "
+                  f"written by flow/handoff.py from its report.json\n")
+        out.write(f"# {total[0]}\n")
+        for name in ("bench_virus_start_ns", "bench_virus_end_ns", "bench_virus_engine_pct"):
+            if name in figures:
+                out.write(f"{name}\t{figures[name]}\n")
+        for name in POWER_FIGURES:
+            out.write(f"{name}\t{figures[name]:.3f}\n")
+    return True
 
 
 def drop_text(source, target, supply):
@@ -107,6 +135,11 @@ def main():
         target = os.path.join(args.out, name)
         if os.path.exists(target):
             os.remove(target)
+        if source is None and name.endswith("_power.txt"):
+            report = os.path.join(args.signoff, "report.json")
+            if not os.path.isfile(report) or not power_text(report, target):
+                missing.append(f"{name} (no power figures in {report})")
+            continue
         if source is None:
             rail = name.rsplit("_", 1)[1].split(".")[0]
             voltages = os.path.join(args.signoff, "ir", f"{rail}.voltage.csv")
