@@ -11,7 +11,9 @@ the plan for release 2.0 gave rows V1 to V4, and a second review of the
 restructure, worked by hand from the plan and the 1.1 RTL, rows D1 to D12.
 Row T1 is a fault that the derivative's unit testbench found. The review of
 ECO 2 (the overrun bit of release 2.1) gave rows X1 to X5, and rows W1 to W3
-are what the ECO's own runs found.
+are what the ECO's own runs found. The review of the reopened testbench and
+the full power virus of release 2.2 gave rows Y1 to Y4, and rows Z1 and Z2
+are what its bench work found.
 Where the RTL meets a finding by other means than the plan, the fix column
 describes the RTL.
 
@@ -500,3 +502,66 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
        of a bit-30 write with ``valid`` at 1 and at 0).
      - ``+test=registers +lock +overrun`` case f; mutant ``clear_over_set``
        proved equal to the RTL
+   * - Y1
+     - Hits at every free lookup slot compete with the walks for the tag
+       macros. In 2.0 a hit in L1 holds all four tag macros ahead of setup,
+       so each probe and reservation costs two cycles, and a full-depth walk
+       needs about 42 tag cycles against the 34.67 that its eight MACs last
+       at three engines. The engines run near 83% of their peak, and the old
+       virus's 86.7% has the same cause.
+     - high
+     - The virus walks six or seven levels each, so one setup feeds many
+       MACs, and offers a hit in one cycle of six. The hot leaves sit in way
+       3 of their sets, whose data macros the fills and MAC reads use least,
+       so fewer hits turn into walks.
+     - ``FIGURE virus_engine_pct`` of ``+test=workload``: 98.48% on 2.0 and
+       2.1, 98.53% on 1.0 and 1.1; ``make virus-activity`` agrees within
+       0.00 points on every level (run 28)
+   * - Y2
+     - A bench edit breaks a hunk of ``eco/eco1_tb.patch`` or
+       ``eco/eco2_tb.patch``, and the benches of 1.1, 2.0 and 2.1 no longer
+       build.
+     - high
+     - Each bench commit brings both patches onto the new bench, made anew
+       from the patched copies, and the make rules that assemble the
+       benches read the level's own copy.
+     - ``make test`` runs the bench of all four levels in CI; every commit
+       of run 28 passed the bench check of all four levels
+   * - Y3
+     - Unlocking ``tb/`` would also unlock the SRAM models in ``tb/macros/``,
+       which every level's gate-level, mutant and scan runs read.
+     - medium
+     - ``tb/macros/`` stays locked. Only the bench's sources and probes
+       changed.
+     - The sign-off's lock check in every run (26 locked files)
+   * - Y4
+     - The plan asked for a better test of ECO 2's clear-over-set mutant,
+       which is already proved equal to the RTL.
+     - low
+     - It stands as proved (W3). ``make eco2-mutants`` runs again on the new
+       bench: 16 of 17 killed, the survivor proved equal.
+     - ``make eco2-mutants LEVEL=eco2`` (run 28)
+   * - Z1
+     - The specification held that loading the bridge's held read data in
+       every cycle changes nothing at the ports. A core reset that starts
+       just after the core side has answered a read leaves the reply
+       crossing, and the AHB slave takes it before it sees the core's flag,
+       so such a load would answer OKAY with the cleared read data.
+     - low
+     - None needed in the RTL, which loads the held data only as the core
+       side finishes. The specification is corrected and the bench has the
+       case.
+     - ``test=bridge`` (a core reset in every cycle of an ID read), which
+       catches mutant 90 of the 1.x draw and 91 of the 2.0 draw (run 28)
+   * - Z2
+     - The specification held that an invalidate is accepted only while no
+       lookup is in the pipeline. STATUS.idle is a register, so a lookup
+       taken in the cycle in which CONTROL = 0x7 is decided reaches the tag
+       compare during the invalidate.
+     - low
+     - None needed in the RTL: the verifier is still disabled then and
+       answers DISABLED, because enable rises one cycle after the
+       invalidate. ``doc/interface.rst`` says so.
+     - ``test=registers +lock`` (lookups beside every cycle of a CONTROL =
+       0x7 write), which catches ECO 1's hand-made mutant
+       ``enable_with_invalidate`` (run 28)

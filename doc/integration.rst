@@ -11,6 +11,33 @@ The ports, handshakes, status codes and registers are specified in
 ``interface.rst``, and the design itself in ``specification.rst``. These notes
 cover what the top must provide and what it gets.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's layout signed off again on a stronger
+testbench. For the SoC top only the sign-off workload and the figures that
+come from it change. The GDS, abstract, netlist, timing models, parasitics,
+constraints, database, scan chains, mask-layer list and spare inventory of
+the hand-off are 2.1's byte for byte, and its ``MANIFEST`` marks each item
+as the same as the 2.1 hand-off's or changed (the virus activity, the IR
+map and per-rail drops, and the power report, which 2.1 did not hand off).
+The layouts of 1.0, 1.1 and 2.0 are unchanged too.
+
+The power virus now holds the three engines at 98.5% of their peak, where
+the old one reached 86.7% on 2.0 and 2.1 and 97.1% on 1.0 and 1.1
+(``specification.rst``, Power). The new figures, from run 28, are:
+
+========== ============ ============ ============== ==============
+Release    Virus power  Engines      IR drop VDD    IR drop VSS
+========== ============ ============ ============== ==============
+1.0, 1.1   87.6 mW      98.53%       1.50% (1.29%)  1.18% (1.18%)
+2.0, 2.1   82.4 mW      98.48%       1.27% (1.22%)  1.15% (1.14%)
+========== ============ ============ ============== ==============
+
+The old virus's drops are in parentheses. At 1.25 times the virus power the
+block of release 2.1 drops 1.58% on VDD and 1.43% on VSS, so the top must
+leave it that much of each rail's 3% budget (1.87% and 1.48% for 1.x).
+
 Release 2.1
 -----------
 
@@ -467,7 +494,9 @@ the final layout the block drops 1.29% on VDD and 1.18% on VSS at the
 power-virus power of 86.5 mW (run 17, and run 19 for release 1.1 to the
 same figures), so 1.61% and 1.48% at 1.25 times that
 power: the top must leave the block at least that much of each rail's
-budget, and 3% keeps the block's margin. The drop map and the drop at every
+budget, and 3% keeps the block's margin. On the power virus of release 2.2
+the same layout drops 1.50% on VDD and 1.18% on VSS at 87.6 mW (run 28),
+1.87% and 1.48% at 1.25 times that power. The drop map and the drop at every
 supply pin are in the hand-off set.
 
 Leakage
@@ -505,6 +534,23 @@ clock edge.
 Known weaknesses
 ----------------
 
+Of release 2.2, beside those below that it keeps:
+
+* Two mutants of the 1.x sign-off draw survive: slot 103's tag-valid bit
+  also set by tag writes to slot 101, and walk 23's log bit forced at level
+  1. We found no port behaviour that either changes, and the equivalence
+  checker decided neither in 600 to 900 s (``specification.rst``,
+  Verification, and ``runs/28``).
+* The bench case of the 2.0 wake compare counts ``lookup_ready`` drops in
+  two equal bursts of hits, which any other cause of a drop would upset on a
+  correct design, and the cases that steer walks into given entries count
+  allocations from a core reset without checking that they landed there.
+* The virus reads the data macros in 22 to 32% of its cycles and writes them
+  in 2 to 11%, and reads the tag macros in 62 to 69%, not every macro in
+  every cycle (design review R9). The macros' power in the IR run is their
+  Liberty clock power and the requirement's 4 mW, so the drop moves little
+  with their enables.
+
 Of release 2.1, beside 2.0's below, which it keeps:
 
 * The rule that a set of ``overrun`` wins over a clear in the same cycle
@@ -525,29 +571,18 @@ Of release 2.0:
 * The walk interval sits at the engines' peak rate, 34.65 cycles with the
   bench's seed 1 and 34.62 to 34.71 over seeds 1 to 8, against a bound of
   34.67 that has no margin. Any change to the walk table redraws the figure.
-* In the power-virus phase the engines run at 86.7% of their peak (1.1:
-  97.1%), because walk setup, one walk at a time, cannot keep up with the
-  virus's misses, so the power and IR figures of 2.0 rest on a lighter load.
-* Four of the mutants drawn from the 2.0 RTL survive (29 of 30 and 17 of 20
-  caught): the owner-read queue's cancel, two in the wake compare of a
-  waiting walk, and one in the register bridge. ``runs/22`` names the test
-  each needs, which the bench takes when it reopens.
+* Until release 2.2 the power virus held the engines at 86.7% of their
+  peak on 2.0 and 2.1, and four mutants of the 2.0 draw survived. Release
+  2.2's bench holds the engines at 98.48% and catches all 30 and 20 of the
+  2.0 draw (``runs/28``).
 * Hold closes at FF with 4.3 ps to spare.
 
 Of releases 1.0 and 1.1:
 
-* The power-virus phase keeps the engines at 97% of their peak but does not
-  touch every macro in every cycle: a fill writes both halves of one way
-  while a lookup reads one half of each other way, so the data macros are
-  enabled in 28 to 52% of its cycles, the tag macros in 71 to 82% and the walk
-  table in 11% (reads) and 9% (writes) (design review R9). Most of the macros'
-  power in that run is their Liberty clock power, so the IR figure moves
-  little with it.
-* Three of the 30 mutants in the sign-off draw and one of the 20 in control
-  logic survive the testbench, in both releases; ``specification.rst``
-  (Verification) gives each and why no port behaviour changes with it. Of 13
-  mutants of the lock written by hand, one survives the 1.1 bench (enable in
-  the same cycle as the invalidate of CONTROL = 0x7).
+* Until release 2.2 three of the 30 mutants in the sign-off draw and one of
+  the 20 in control logic survived, and one of 13 hand-made lock mutants.
+  Release 2.2's bench catches the ready-node search, the bridge and the lock
+  mutants, and two of the draw stay (above).
 * A core reset clears the lock, so the lock protects the configuration only
   if the SoC keeps its reset rule (Clocks and resets, design review E1).
 * The block places 79,001 instances against the plan's estimate of 48,000,

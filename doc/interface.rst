@@ -210,6 +210,9 @@ Reserved bits read 0 and are ignored on write. Writes to the read-only registers
 ignored and answered OKAY. The DEPTH range check looks at bits [3:0] only.
 Writing CONTROL with both enable and invalidate set invalidates first and
 enables one cycle later, so the cache is never enabled during the invalidate.
+STATUS.idle is a register, so a lookup taken in the cycle in which an
+invalidate or a configuration write is decided does not make it refused. The
+verifier is disabled then, and that lookup answers DISABLED.
 Size and alignment errors are answered by the slave at once, and unmapped
 addresses after the bridge's wait states.
 

@@ -1176,15 +1176,54 @@ or twice a rail. They get a macro grid of their own with M5 straps every
 above them. The data macros keep M5 straps every 2.16 um that join the core
 grid's M6, because the fill bus crosses them on M6.
 
-The power virus is a phase of the workload run, within its 20,000 cycles.
-It keeps sixteen walks in flight, which holds the engines at about 97% of
-their peak, returns fills with alternating-bit counters 4 to 12 cycles after
-their fetches, and offers a cached leaf, whose lookup reads every data and
-tag macro, whenever no new walk is due. The requirements ask for every
-macro in every cycle. Walk setup, replays and the walk entries that the hits
-lose to macro conflicts keep ``lookup_ready`` low in most cycles, so the
-data macros are enabled in only about a third to a half of the cycles
-(design review R9).
+The power virus is a phase of the workload run, within its 20,000 cycles
+and the run's watchdog. It keeps twelve misses in flight on random lines of
+the upper half of the tree, whose walks fetch about six and a half levels
+each on average,
+because the digits of levels 5 and 6 are stepped so that those nodes come
+back only every 128 and 32 walks. One walk setup therefore feeds six or seven
+MACs. Fills return oldest first, four cycles after their fetches, as the
+fill port takes them, and consecutive levels carry opposite alternating-bit
+counters (0x55... and 0xAA...), so consecutive fills of a walk toggle every
+counter bit. Whenever no new walk is due, one cycle in six offers a hit on
+one of eight hot leaves. Such a lookup reads counter 4, which spans both
+halves, and so enables every data and tag macro. The hits are paced because
+a hit in L1 holds all four tag macros ahead of walk setup, which then pays
+two cycles for each probe and reservation (design review Y1). The hot leaves
+sit in way 3 of sets 8 to 15, which the virus walks never use at levels 0
+and 4. They are placed after an invalidate, behind three other leaves of
+each set, because the lowest free way is taken first, and way 3's data
+macros are the ones that fills and MAC reads take least. A hit whose data
+macro was taken becomes a walk and costs a setup and a replay.
+
+The bench prints ``FIGURE virus_engine_pct``, which is
+100 x 13 x (node MACs in the window) / (3 x window cycles), from the ports.
+The window opens once every lookup before it has been answered and closes
+when every lookup of the virus has been answered, and the run fails if a
+lookup or fetch is outstanding at either end. A walk answers only after the
+MACs of all its nodes, so each node filled in the window is hashed in it,
+and the fill count is the engines' MAC count exactly. No node waits at an
+engine at either end, and the drain in which the engines finish the last
+walks is counted against the figure. ``make virus-activity`` counts the
+engines' accepted results over the same window from inside the design and
+fails if the two figures are more than one point apart.
+
+=========================== ======= ======= ======= =======
+Engine share                1.0     1.1     2.0     2.1
+=========================== ======= ======= ======= =======
+Old virus (to release 2.1)  97.1%   97.1%   86.7%   86.7%
+Virus of release 2.2        98.53%  98.53%  98.48%  98.48%
+Window, core cycles         6,113   6,113   6,134   6,134
+=========================== ======= ======= ======= =======
+
+The figures are from seed 1 (run 28).
+The old virus of releases 1.0 to 2.1 kept sixteen two-node walks in flight
+and offered a hit at every free lookup slot, so on 2.0 its hits held the tag
+macros that walk setup needed. The data macros are read in 22 to 32% of the
+new window's cycles and written in 2 to 11%, and the tag macros are read in
+62 to 69%, against 24 to 39% and 60 to 70% for the old virus. The
+requirements ask for every macro in every cycle, which the macro sharing
+rules do not allow (design review R9). Run 28 gives each macro's shares.
 The target is 3% static drop per rail at 1.25 times the power-virus power.
 Static drop is linear in current, and that is 3 / 1.25 = 2.4% at the
 power-virus power itself, which is the limit that the IR run checks.
@@ -1464,10 +1503,11 @@ Run                   Checks
                       walk_interval_cycles``, which the sign-off goal and the
                       bench-figures check hold to the target above), then
                       the power-virus phase bracketed by ``FIGURE virus_start_ns``
-                      and ``FIGURE virus_end_ns``
+                      and ``FIGURE virus_end_ns``, with its engine share
+                      (``FIGURE virus_engine_pct``)
 ``test=hits``         worst hit latency without contention (``FIGURE
-                      hit_latency_cycles``), and the directed case
-                      ``hit_during_fill``
+                      hit_latency_cycles``), and the directed cases
+                      ``hit_during_fill`` and ``queued_owner_read``
 ``test=walks``        joins, sequential lines counting fetches, out-of-order
                       fills at every depth, cold walks of line 0 and line
                       19,715,016 at depth 8, range errors at every depth, and
@@ -1481,19 +1521,23 @@ Run                   Checks
                       ``indirect_joiner``, ``stale_fills``,
                       ``draining_ways`` and ``drained_slots_reused``
 ``test=full``         more than 32 outstanding misses with fills held back, and
-                      the directed cases ``replay_with_full_table``,
-                      ``last_free_way`` and ``single_free_entry``
+                      the directed cases ``oldest_first``,
+                      ``replay_with_full_table``, ``last_free_way`` and
+                      ``single_free_entry``
 ``test=reset_core``   core reset alone in mid-traffic, then an access in the
                       first cycle after it
 ``test=reset_fabric`` fabric reset alone, likewise
 ``test=reset_both``   both resets together, likewise
-``test=bridge``       each reset in every cycle of a bridge transfer
+``test=bridge``       each reset in every cycle of a bridge transfer, a core
+                      reset in every cycle of an ID read, and the directed
+                      case ``waiting_walks``
 ``test=registers``    reset values, access rules, invalidate, key and channel,
                       and an ERROR from every unmapped word one address bit
                       away from a register; with ``+lock`` (release 1.1),
                       then both resets and the configuration lock: refused
                       writes and invalidates, enable under the lock, each
                       reset alone, a lock in mid-traffic, CONTROL = 0x7,
+                      lookups beside every cycle of a CONTROL = 0x7 write,
                       and a core reset in each cycle of a locking write
 ``test=model``        a scenario generated by the reference model
 ``test=random``       random mixed traffic
@@ -1503,37 +1547,64 @@ Every reset run uses the minimum lengths above and starts from a random state.
 Release 1.1 runs the same twelve, with ``+test=registers +lock`` in place of
 ``+test=registers``, because the sign-off bench takes twelve runs at most.
 
-The sign-off command's mutant check (draw of seed 0) catches 27 of 30
-mutants over all modules and 19 of 20 in control logic. We found no port
-behaviour that the four survivors change:
+The sign-off command's mutant check draws with seed 0. Up to release 2.1
+four mutants of the 1.x draw and four of the 2.0 draw survived. Release 2.2
+gave the bench a case for each that a port can show:
 
-* Slot 103's tag-valid bit also set by tag writes to slot 101. This can only
-  happen between slot 103's reservation and its own tag write, inside one
-  walk setup, while nothing reads the bit.
-* The search for the next walk with a ready node starting at entry 0, instead
-  of after the last entry allocated, while that entry is 25. Only the order in
-  which ready nodes reach the engines changes. Every ready node is still sent,
-  and no node waits for ever, because a walk has at most eight nodes and the
-  next allocation moves the last entry on. Answers may leave in any order, so
-  every answer is the same. Only the walk rate can differ, and the workload
-  run's walk interval figure is judged against its target.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Mutant
+     - Case
+     - Run
+   * - 1.x 21, the ready-node search starting at entry 0 while the last
+       entry allocated is 25
+     - ``case_oldest_first``: four young deep walks land before an old one,
+       which must still answer first
+     - ``test=full``
+   * - 1.x 90 and 2.0 91, the bridge's held read data loaded in every cycle
+     - A core reset at every cycle of an ID read. A reply still in flight
+       must carry the ID.
+     - ``test=bridge``
+   * - 2.0 31, the owner-read queue's cancel stuck on
+     - ``case_queued_owner_read``: a held top node released while a second
+       walk probes its slot
+     - ``test=hits``
+   * - 2.0 96 and 104, the wake compare of a waiting walk stuck at 1 or
+       inverted
+     - ``case_waiting_walks``: a walk in entry 21 or 3 waits on a full set
+       while another set frees
+     - ``test=bridge``
+   * - ECO 1's lock enabled in the cycle of the invalidate of CONTROL = 0x7
+     - Two cached lines beside every cycle of a CONTROL = 0x7 write
+     - ``test=registers +lock``
+
+Two survivors of the 1.x draw change no port behaviour that we found, and
+the equivalence checker decided neither (it gave up after 600 s on the whole
+design for each, and after 900 s on the walk table alone for the second):
+
+* Slot 103's tag-valid bit also set by tag writes to slot 101. Both slots
+  are in set 25, which only levels 1 and 5 use, so the bit can be wrong only
+  between slot 103's reservation and its own tag write, inside the setup of
+  one walk that owns level 1 in way 1 and level 5 in way 3. Lookups read only
+  sets 0 to 15, and the next walk's first probe comes after the last tag
+  write, so nothing reads the bit in that window.
 * Walk 23's log bit forced at level 1. The bit is read only by INTEGRITY
   replays, and for every failing outcome the forced value equals the real
-  one.
-* The bridge's held read data loaded in every cycle. The held data changes
-  only at the next access, which cannot start before the fabric side has
-  taken the reply. A refused request after a core reset would answer OKAY,
-  but the AHB slave has already answered ERROR on the core's flag, which
-  stays up through the refusal as long as the reset is at least the
-  specified 16 cycles.
+  one: a failed stop never reaches level 1, a failure at level 2 or above
+  sets the bit before level 1, and a failure at level 1 or 0 sets it anyway.
 
-On the release 1.1 RTL the same draw catches the same 27 of 30 and 19 of
-20, with the same four survivors, and none of its mutants falls in the lock.
-Of 13 mutants of the lock written by hand, the lock tests catch 12. The one
-left enables in the same cycle as the invalidate of CONTROL = 0x7, instead
-of one cycle later. We found no port behaviour that it changes: an
-invalidate is accepted only while no lookup is in the pipeline, so a lookup
-reaches the tag compare only after enable has risen either way.
+The earlier reasoning on two of the survivors was wrong. The bridge's held
+read data matters when a core reset starts just after the core side has
+answered a read: the reply is still crossing, and the AHB slave takes it
+before it sees the core's flag, so the mutant answers OKAY with 0. And a
+lookup taken in the cycle in which a CONTROL = 0x7 write is decided reaches
+the tag compare during the invalidate, because STATUS.idle is a register and
+lags by one cycle. The design answers it DISABLED, because enable rises one
+cycle after the invalidate, while the mutant answers from the cache that is
+being emptied. ECO 2's hand-made mutant that gives the overrun's clear
+priority over its set stays proved equal to the RTL (design review W3).
 
 Directed cases
 ~~~~~~~~~~~~~~
