@@ -43,6 +43,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 25 release 2.0 run       sign-off          +38.5    0         +4.3      --         0     39,823 core, 55.2%
 26 ECO 2, overrun (2.1)  sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
 27 release 2.1 run       sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
+28 2.2 virus, mutants    bench, power, IR  --       --        --        --         --    2.1's layout
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -85,7 +86,10 @@ with ``--record`` (``tree_verifier_eco2``), with the failed routing trials
 that led to its taps. Run 27 is the release run of 2.1, ``make signoff``
 of all four levels on a fresh clone of commit ce5ed9a, which rebuilt the
 released GDS of 1.0, 1.1 and 2.0 and run 26's 2.1 GDS byte for byte; its
-row gives the 2.1 level.
+row gives the 2.1 level. Run 28 is the testbench of release 2.2 (the full
+power virus and the cases for the surviving mutants), with the sign-off's
+bench, gate-level, coverage, mutant, power and IR checks on the unchanged
+layouts of all four levels and the trials that set the virus.
 
 Records
 -------
@@ -146,6 +150,11 @@ Records
   the mask layers, 2.1 against 2.0, 2.0's worst hold paths, and the tests.
 * ``27_release_2_1.rst``: the release run of 2.1, the four levels' sign-off
   lines and the SHA-256 of the rebuilt GDS files.
+* ``28_power_virus_and_mutants.rst``: the virus of release 2.2 against the
+  old one on every level (engine share, macro reads and writes, power, IR),
+  the trials that set it, the case for each surviving mutant, and the
+  bench's coverage, mutant and run-time figures; ``26_handoff_manifest.txt``
+  is the MANIFEST of 2.1's hand-off that 2.2's is compared with.
 
 Pictures
 --------
@@ -176,3 +185,8 @@ release 2.0's spare groups over the distance from each 5 um bin to the
 nearest complete group, with a legend from 0 to the 20 um reach and a 50 um
 scale bar. Groups 13 and 19, whose cells ECO 2 used (run 26), are marked
 with the number of cells taken.
+
+``img/ir_map_2_2_base.png``, ``img/ir_map_2_2_eco1.png``,
+``img/ir_map_2_2_v2.png`` and ``img/ir_map_2_2_eco2.png`` are the static IR
+drop of releases 1.0, 1.1, 2.0 and 2.1 on the power virus of release 2.2
+(run 28), in the same colours.
