@@ -16,12 +16,14 @@ Release 2.2
 
 Release 2.2 is release 2.1's layout signed off again on a stronger
 testbench. For the SoC top only the sign-off workload and the figures that
-come from it change. The GDS, abstract, netlist, timing models, parasitics,
-constraints, database, scan chains, mask-layer list and spare inventory of
-the hand-off are 2.1's byte for byte, and its ``MANIFEST`` marks each item
-as the same as the 2.1 hand-off's or changed (the virus activity, the IR
-map and per-rail drops, and the power report, which 2.1 did not hand off).
-The layouts of 1.0, 1.1 and 2.0 are unchanged too.
+come from it change. The GDS, abstract, netlist, timing models,
+constraints, database, scan chains and spare inventory of the hand-off are
+2.1's byte for byte. The parasitics differ only in the date line that the
+extraction writes, and the mask-layer list only in its run-time comment.
+The ``MANIFEST`` marks each item as the same as in the 2.1 hand-off, changed
+(those, the virus activity, the IR map and the per-rail drops) or new (the
+power report, which 2.1 did not hand off). The layouts of 1.0, 1.1 and 2.0
+are unchanged too.
 
 The power virus now holds the three engines at 98.5% of their peak, where
 the old one reached 86.7% on 2.0 and 2.1 and 97.1% on 1.0 and 1.1
@@ -545,6 +547,9 @@ Of release 2.2, beside those below that it keeps:
   two equal bursts of hits, which any other cause of a drop would upset on a
   correct design, and the cases that steer walks into given entries count
   allocations from a core reset without checking that they landed there.
+* The hand-off's SPEF files carry the date of the sign-off's extraction, and
+  the mask-layer list the run time of its XOR, so neither repeats byte for
+  byte from one run to the next although their content does (``runs/29``).
 * The virus reads the data macros in 22 to 32% of its cycles and writes them
   in 2 to 11%, and reads the tag macros in 62 to 69%, not every macro in
   every cycle (design review R9). The macros' power in the IR run is their

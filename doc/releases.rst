@@ -1,6 +1,48 @@
 Releases
 ========
 
+2.2
+---
+
+Release 2.1's layout, and the layouts of 1.0, 1.1 and 2.0, signed off again
+on the reopened testbench (``runs/28_power_virus_and_mutants.rst``). The
+power virus holds the engines at 98.53% of their peak on 1.0 and 1.1 and
+98.48% on 2.0 and 2.1 (before: 97.1% and 86.7%), and the bench catches every
+survivor of the sign-off draws but two of the 1.x draw, and ECO 1's
+surviving hand-made mutant. Run 29 (``runs/29_release_2_2.rst``) is the
+release run from a fresh clone of commit 551faf3 with an empty build folder
+and ``HOME``. Its ``make signoff``, with ``--record``, passed all four
+levels, every own check and every hand-off set, and rebuilt the four GDS with
+their release SHA-256::
+
+    SIGNOFF PASS tree_verifier: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+    SIGNOFF PASS tree_verifier_eco1: 29 passed; not applicable: antenna,
+      rebuilt, levels, faults, record
+    SIGNOFF PASS tree_verifier_v2: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+    SIGNOFF PASS tree_verifier_eco2: 29 passed; not applicable: antenna,
+      rebuilt, levels, faults, record
+    GDS SHA-256: 1.0 9191b664...a87a6d, 1.1 82f64552...9b9db9,
+      2.0 bf27bdf2...29d7fc, 2.1 30c42d98...6fbb72c
+
+After the recorded figures were committed, the clone was brought forward to
+commit f7609b3 (records, documents and the hand-off script only), each
+hand-off set was written again with the power report (18, 18, 19 and 21
+items), and ``signoff run signoff/tree_verifier_eco2.toml --release`` passed
+(1,309 s, release true, nothing left out)::
+
+    SIGNOFF PASS tree_verifier_eco2: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+
+Release 2.2 is commit f7609b3. What changes for the SoC top is in
+``doc/integration.rst`` (Release 2.2): only the sign-off workload and its
+figures. Still listed: the two survivors of the 1.x draw (slot 103's
+tag-valid bit and walk 23's log bit), the weaknesses of the new bench cases
+named in run 28, the date and run-time lines that keep the SPEF and the
+mask-layer list from repeating byte for byte (run 29), and the items of 2.1
+and earlier.
+
 2.1
 ---
 

@@ -681,23 +681,23 @@ as reached. Each of the eight deliberate breaks in ``tests/v2/breaks`` (for
 example the queue's cancel dropped, or a stop's fill event a cycle late)
 makes its case fail.
 
-========================== ===============================================
-Case                       What it reaches
-========================== ===============================================
-``quick_fill``             a fill in the cycle after its fetch leaves
-``queued_owner_read``      an owner read queued behind a probe, and a
-                           lookup in L1 while a queued read takes its way
-``alias_beside_hit``       the tag of a way taken by an owner read equal to
-                           the leaf tag beside a real hit (row T1)
-``cancelled_read``         a queued read whose slot fails, and a fill and a
-                           failing resolution of one slot in one cycle
-``stop_fill_at_decision``  a stop whose fill is checked in the decision cycle
-``stop_failed_at_decision`` a stop failed by a resolution in that cycle
-``failure_in_engines``     a failure while nodes below it are in the engines
-``wait_at_free``           a walk that starts to wait in the cycle a slot of
-                           its set is freed
-``mixed_traffic``          random traffic, seeds 1 to 9
-========================== ===============================================
+============================ ===============================================
+Case                         What it reaches
+============================ ===============================================
+``quick_fill``               a fill in the cycle after its fetch leaves
+``queued_owner_read``        an owner read queued behind a probe, and a
+                             lookup in L1 while a queued read takes its way
+``alias_beside_hit``         the tag of a way taken by an owner read equal to
+                             the leaf tag beside a real hit (row T1)
+``cancelled_read``           a queued read whose slot fails, and a fill and a
+                             failing resolution of one slot in one cycle
+``stop_fill_at_decision``    a stop whose fill is checked in the decision cycle
+``stop_failed_at_decision``  a stop failed by a resolution in that cycle
+``failure_in_engines``       a failure while nodes below it are in the engines
+``wait_at_free``             a walk that starts to wait in the cycle a slot of
+                             its set is freed
+``mixed_traffic``            random traffic, seeds 1 to 9
+============================ ===============================================
 
 Walk interval
 ~~~~~~~~~~~~~

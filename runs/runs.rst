@@ -44,6 +44,7 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 26 ECO 2, overrun (2.1)  sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
 27 release 2.1 run       sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
 28 2.2 virus, mutants    bench, power, IR  --       --        --        --         --    2.1's layout
+29 release 2.2 run       sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -89,7 +90,11 @@ released GDS of 1.0, 1.1 and 2.0 and run 26's 2.1 GDS byte for byte; its
 row gives the 2.1 level. Run 28 is the testbench of release 2.2 (the full
 power virus and the cases for the surviving mutants), with the sign-off's
 bench, gate-level, coverage, mutant, power and IR checks on the unchanged
-layouts of all four levels and the trials that set the virus.
+layouts of all four levels and the trials that set the virus. Run 29 is the
+release run of 2.2, ``make signoff`` of all four levels with ``--record`` on
+a fresh clone of commit 551faf3, which rebuilt the four GDS with their
+release SHA-256, and then ``--release`` on 2.1's level at commit f7609b3;
+its row gives the 2.1 level.
 
 Records
 -------
@@ -155,6 +160,9 @@ Records
   the trials that set it, the case for each surviving mutant, and the
   bench's coverage, mutant and run-time figures; ``26_handoff_manifest.txt``
   is the MANIFEST of 2.1's hand-off that 2.2's is compared with.
+* ``29_release_2_2.rst``: the release run of 2.2, the four levels' sign-off
+  lines, the SHA-256 of the rebuilt GDS files and the hand-off of 2.2
+  against 2.1's.
 
 Pictures
 --------
