@@ -70,8 +70,27 @@ HANDOFF_EXTRA = --extra tree_verifier_scan_chains.txt=$(OWN_DIR)/scan_chains.txt
 	--extra tree_verifier_mask_layers.txt=$(BUILD)/reports/eco2/mask_layers.txt \
 	--extra tree_verifier_spares.txt=$(BUILD)/reports/eco2/spares_left.txt \
 	--against 2.1=runs/26_handoff_manifest.txt
+else ifeq ($(LEVEL),repair1)
+BUILD ?= build/tree_verifier_repair1
+REPAIR_SOURCES := $(BUILD)/src
+RTL := $(addprefix $(REPAIR_SOURCES)/,$(BASE_RTL))
+SIGNOFF_CONFIG := signoff/tree_verifier_repair1.toml
+SIGNOFF_OUT ?= build/signoff/tree_verifier_repair1
+OWN_DIR := build/ownchecks_repair1
+else ifeq ($(LEVEL),repair2)
+BUILD ?= build/tree_verifier_repair2
+REPAIR_SOURCES := $(BUILD)/src
+V2_RTL := $(sort $(wildcard v2/rtl/*.v))
+RTL := $(addprefix $(REPAIR_SOURCES)/rtl/,$(sort $(notdir $(BASE_RTL) $(V2_RTL))))
+SIGNOFF_CONFIG := signoff/tree_verifier_repair2.toml
+SIGNOFF_OUT ?= build/signoff/tree_verifier_repair2
+OWN_DIR := build/ownchecks_repair2
+FLOORPLAN_CHECK := floorplan-check-v2
+BUMPS_FILE := v2/bumps.toml
+HANDOFF_EXTRA = --extra tree_verifier_scan_chains.txt=$(OWN_DIR)/scan_chains.txt
+STAGE_SCRIPTS = $(BUILD)/flow
 else
-$(error LEVEL is base, eco1, v2 or eco2, not $(LEVEL))
+$(error LEVEL is base, eco1, v2, eco2, repair1 or repair2, not $(LEVEL))
 endif
 
 .PHONY: all synth floorplan place timing ci-flow equivalence early floorplan-check floorplan-check-selftest pictures pictures-routed ir-map clean FORCE
@@ -108,7 +127,7 @@ $(BUILD)/$(1).done: $(BUILD)/$(1).hash $(BUILD)/$(3).done
 	touch $$@
 endef
 
-ifeq ($(LEVEL),base)
+ifneq ($(filter base repair1,$(LEVEL)),)
 $(eval $(call stage,1_floorplan,flow/floorplan.tcl,synth))
 $(eval $(call stage,2_pdn,flow/pdn.tcl,1_floorplan))
 $(eval $(call stage,3_scan,flow/scan_insert.tcl,2_pdn))
@@ -220,6 +239,12 @@ endif
 # ECO 2 of release 2.1, on the routed database of release 2.0
 ifeq ($(LEVEL),eco2)
 include eco/eco2.mk
+endif
+
+# Releases 1.2 and 2.3: the repaired sources, laid out by the flow of their
+# line (repair/repair.mk)
+ifneq ($(filter repair1 repair2,$(LEVEL)),)
+include repair/repair.mk
 endif
 
 # GDS
