@@ -20,7 +20,7 @@ namespace eval scan_order {}
 proc scan_order::is_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 proc scan_order::is_pass_through {inst} {
     set master [[$inst getMaster] getName]
-    expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+    expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master] || [string match HB* $master]}
 }
 proc scan_order::output_of {inst} {
     foreach iterm [$inst getITerms] {

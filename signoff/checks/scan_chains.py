@@ -19,7 +19,7 @@ CHAINS = 16
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(){},\s]+)\s*\)")
 # Cells that the layout may put on a chain between two flops or at a port
-PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_S?L$")
+PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_S?L$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_S?L$")
 
 
@@ -71,7 +71,7 @@ def next_stage(net, port, loads, outputs):
             if pin == "SI" and SCAN_FLOP.match(cell):
                 found.append((name, inversions))
             elif pin == "A" and PASS_THROUGH.match(cell):
-                stack.append((outputs[name][1], inversions + cell.startswith("INV")))
+                stack.append((outputs[name][1], inversions + cell.startswith(("INV", "CKINV"))))
     if len(found) != 1:
         raise ValueError(f"net {net} leads to {len(found)} scan inputs or ports, not one")
     return found[0]
