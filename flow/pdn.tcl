@@ -21,15 +21,15 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.32 -pitch $m7_pi
 # Top mesh
 # M8 and M9 carry only power, so they take a mesh over the whole core with
 # VDD and VSS straps alternating every 2.5 um. The 1 um gap is the spacing
-# that straps over 1 um wide need. A VDD strap runs through every VDD bump
-# centre and a VSS strap through every VSS bump centre, so each 16 um pad
-# covers three straps of its own net on M9.
+# that straps over 1 um wide need. The straps of each net run through the
+# die coordinates given for it in settings.tcl, so that each 16 um bump pad
+# of the array covers three M9 straps of each net.
 # pdngen takes the offset as the centre of the first strap, which is VSS.
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_origin [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
 foreach layer {M9 M8} axis {0 1} {
-    set centre [expr {[lindex $vss_bump_origin $axis] - [lindex $core_origin $axis]}]
+    set centre [expr {[lindex $vss_strap_origin $axis] - [lindex $core_origin $axis]}]
     add_pdn_stripe -grid core -layer $layer -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] \
         -pitch $top_pitch -offset [expr {fmod($centre, $top_pitch)}]
 }
@@ -68,9 +68,10 @@ add_pdn_connect -grid band_macros -layers {M7 M8}
 
 pdngen
 
-# Straps under the bumps
-# The feed points of the IR run sit on the M9 straps under each pad, so the
-# first bump of each rail must have a strap of its own net at its centre.
+# Strap phase
+# The feed points of the IR run sit on the M9 straps under each pad, and the
+# bump array is placed by the phase of the straps, so each net must have
+# straps through the coordinates that settings.tcl gives for it.
 proc strap_at {net layer axis at} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -83,10 +84,10 @@ proc strap_at {net layer axis at} {
     }
     return 0
 }
-foreach net {VDD VSS} origin [list $vdd_bump_origin $vss_bump_origin] {
+foreach net {VDD VSS} origin [list $vdd_strap_origin $vss_strap_origin] {
     foreach layer {M9 M8} axis {0 1} {
         if {![strap_at $net $layer $axis [lindex $origin $axis]]} {
-            error "pdn: no $net strap on $layer through the bump at $origin"
+            error "pdn: no $net strap on $layer through $origin"
         }
     }
 }

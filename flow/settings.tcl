@@ -103,12 +103,17 @@ set top_pitch 5.0
 set band_macro_m6_pitch 1.08
 set band_macro_m7_pitch 2.16
 
-# Bumps
-# Die coordinates of the first bump centre of each rail.
+# Top mesh and bumps
+# Die coordinates of a crossing of VDD straps on M9 and M8 and of one of VSS
+# straps; the mesh's straps alternate every top_pitch / 2 from them.
+set vdd_strap_origin {50.0 50.0}
+set vss_strap_origin {27.5 27.5}
+# The supply bumps are one array of bump_pitch um in x and y that VDD and
+# VSS share as a checkerboard, VDD at its first bump. flow/bump_sources.py
+# centres it on the die with every bump centre halfway between a VDD and a
+# VSS strap, where a pad of bump_pad um covers three M9 straps of each net.
 set bump_pitch 50.0
 set bump_pad 16.0
-set vdd_bump_origin {50.0 50.0}
-set vss_bump_origin {27.5 27.5}
 
 # Placement
 set place_density 0.60
