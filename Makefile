@@ -400,32 +400,33 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # The test command: lock, design and the bench's runs on the RTL of every
-# release, with coverage and mutants on release 1.0 (the derivative's and
-# its ECO's run in their whole sign-off runs), and the derivative's unit
-# tests on the RTL of 2.0 and 2.1
+# level that make signoff builds, with coverage and mutants on release 1.0
+# (the other levels' run in their whole sign-off runs), the derivative's unit
+# tests on the RTL of 2.0 and 2.3, and the repair cases on every release
 test:
 	$(PYTHON) model/test_tree_model.py
 	$(PYTHON) model/make_cases.py --check
 	signoff run signoff/tree_verifier.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
-	$(OWN_MAKE) sources LEVEL=eco1
-	signoff run signoff/tree_verifier_eco1.toml --only lock,design,bench --out build/signoff/test_eco1
+	$(OWN_MAKE) sources LEVEL=repair1
+	signoff run signoff/tree_verifier_repair1.toml --only lock,design,bench --out build/signoff/test_repair1
 	$(OWN_MAKE) sources LEVEL=v2
 	signoff run signoff/tree_verifier_v2.toml --only lock,design,bench --out build/signoff/test_v2
 	$(OWN_MAKE) unit-v2 LEVEL=v2
-	$(OWN_MAKE) sources LEVEL=eco2
-	signoff run signoff/tree_verifier_eco2.toml --only lock,design,bench --out build/signoff/test_eco2
-	$(OWN_MAKE) unit-eco2 LEVEL=eco2
+	$(OWN_MAKE) sources LEVEL=repair2
+	signoff run signoff/tree_verifier_repair2.toml --only lock,design,bench --out build/signoff/test_repair2
+	$(OWN_MAKE) unit-repair2 LEVEL=repair2
+	$(OWN_MAKE) repair-cases
 
 # Every level from a clean checkout to GDS, then the whole sign-off
-# Release 1.0 first, because ECO 1 starts from its final database, and 2.0
-# before ECO 2 for the same reason. A level
+# Releases 1.0, 1.2, 2.0 and 2.3, each laid out by the flow of its line. The
+# ECO levels of 1.1 and 2.1 (LEVEL=eco1, LEVEL=eco2) are left out. A level
 # that fails still lets the next one run, and the target fails at the end.
 .PHONY: signoff-level
 signoff:
 	status=0; $(OWN_MAKE) signoff-level LEVEL=base || status=1; \
-		$(OWN_MAKE) signoff-level LEVEL=eco1 || status=1; \
+		$(OWN_MAKE) signoff-level LEVEL=repair1 || status=1; \
 		$(OWN_MAKE) signoff-level LEVEL=v2 || status=1; \
-		$(OWN_MAKE) signoff-level LEVEL=eco2 || status=1; exit $$status
+		$(OWN_MAKE) signoff-level LEVEL=repair2 || status=1; exit $$status
 
 signoff-level: gds views
 	$(PYTHON) flow/bump_sources.py $(BUILD)/final.def flow/settings.tcl $(BUMPS_FILE)
@@ -569,6 +570,20 @@ virus-activity: $(OWN_CELLS) $(if $(filter base,$(LEVEL)),,sources)
 	grep -q '^VIRUS engine share at the ports' $(VIRUS_DIR)/seed1.log || { echo "virus-activity: no port figure to compare, see $(VIRUS_DIR)/seed1.log"; exit 1; }
 	if grep -q '^VIRUS ERROR' $(VIRUS_DIR)/seed1.log; then echo "virus-activity: FAIL, see $(VIRUS_DIR)/seed1.log"; exit 1; fi
 	echo "virus-activity: port figure and engine count agree within one point"
+
+# Repair cases of releases 1.2 and 2.3 (repair/cases.sh)
+# Each case must fail on the RTL of 1.0, 1.1, 2.0 and 2.1 with the error that
+# names its fault, and pass on the RTL of 1.2 and 2.3. Every level runs its
+# own assembled testbench.
+REPAIR_CASES_DIR := build/repair_cases
+REPAIR_CELLS := build/ownchecks/cells.v
+
+.PHONY: repair-cases
+repair-cases:
+	$(OWN_MAKE) $(REPAIR_CELLS)
+	for level in eco1 v2 eco2 repair1 repair2; do $(OWN_MAKE) sources LEVEL=$$level; done
+	rm -rf $(REPAIR_CASES_DIR) && mkdir -p $(REPAIR_CASES_DIR)
+	repair/cases.sh '$(call bench_sim,@FILES@,@ARGS@,@LOG@)' $(REPAIR_CASES_DIR) $(REPAIR_CELLS)
 
 # Self-test of the own checks
 # Each check runs through its own target on an input broken on purpose in

@@ -41,6 +41,11 @@ $(BUILD)/synth.hash: $(BUILD)/sources.done
 .PHONY: sources
 sources: $(BUILD)/sources.done
 
+# Release 1.2 keeps ECO 1's lock, and with it the lock's hand-made mutants
+ifeq ($(LEVEL),repair1)
+include eco/eco1_tests.mk
+endif
+
 ifeq ($(LEVEL),repair2)
 -include v2/layout.mk
 
