@@ -179,9 +179,8 @@ puts "eco: [dict size $delayed] registers take a later clock"
 # Scan enable tree
 # The functional constraints hold scan_en at 0, so the repairs before this
 # one never see the slew of its buffer tree, which sign-off times in both
-# modes. Release 1.2's tree came out with a BUFx2 driving eight BUFx12f over
-# 40 um (389 ps against 320 ps). The case is lifted for one design repair and
-# then set again; a layout with no such violation is left as it is.
+# modes. The case is lifted for one design repair where that tree misses its
+# slew limit, and set again.
 unset_case_analysis [get_ports scan_en]
 set scan_slew_violations [sta::max_slew_violation_count]
 if {$scan_slew_violations > 0} { repair_design }
