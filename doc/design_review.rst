@@ -13,7 +13,8 @@ Row T1 is a fault that the derivative's unit testbench found. The review of
 ECO 2 (the overrun bit of release 2.1) gave rows X1 to X5, and rows W1 to W3
 are what the ECO's own runs found. The review of the reopened testbench and
 the full power virus of release 2.2 gave rows Y1 to Y4, and rows Z1 and Z2
-are what its bench work found.
+are what its bench work found. Rows F1 to F4 are what runs at the ports of
+releases 1.1 and 2.1 showed, repaired in releases 1.2 and 2.3.
 Where the RTL meets a finding by other means than the plan, the fix column
 describes the RTL.
 
@@ -565,3 +566,45 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - ``test=registers +lock`` (lookups beside every cycle of a CONTROL =
        0x7 write), which catches ECO 1's hand-made mutant
        ``enable_with_invalidate`` (run 28)
+   * - F1
+     - A walk that fails frees its entry while its pending slots become
+       draining with their fetches out, and no busy term covered a draining
+       slot. STATUS.idle read 1, the documented CONTROL = 0x3 was accepted,
+       the slot was reserved again, and its old fill was taken as the new
+       walk's node: a good line answered INTEGRITY.
+     - high
+     - The node cache counts any draining slot as busy, on both lines
+       (``repair/node_cache_1.patch``, ``repair/node_cache_2.patch``).
+     - ``test=errors +idle_drain``, which fails on 1.0 to 2.1
+       (``make repair-cases``, run 30)
+   * - F2
+     - The pipeline's busy term counted lookups that answer DISABLED, so a
+       channel that kept offering lookups kept STATUS.idle at 0 and every
+       configuration write and invalidate was refused.
+     - medium
+     - The pipeline counts an L0 lookup only while enabled, and no lookup
+       that L1 decides while disabled (``repair/shared_rtl.patch``). Enable
+       rises one cycle after the invalidate, so a lookup in L0 at the
+       invalidate is decided enabled, on the emptied cache.
+     - ``test=registers +idle_disabled``, which fails on 1.0 to 2.1 (run 30)
+   * - F3
+     - The bridge's write hold raised the request after the AHB slave had
+       answered the write with ERROR, and the core, which looks for a stale
+       request once when it re-arms, took and performed it after a core
+       reset of 8 to 11 cycles. With CONTROL = 0x7 the block stayed locked
+       under the reset key.
+     - high
+     - A write still held when the fabric sees the core's flag is dropped at
+       that edge (``repair/shared_rtl.patch``). The minimum lengths are
+       derived again with the hold: an ERROR answer is never performed from
+       9 cycles of core reset on, and the minimum stays 16.
+     - ``test=bridge +reset_write``, which fails on 1.0 to 2.1 (run 30)
+   * - F4
+     - The IR runs fed each rail from its own 50 um lattice, offset by
+       22.5 um from the other's, so the dies had more supply bumps (32 on
+       1.x) than a 50 um array holds.
+     - medium
+     - One 50 um array that VDD and VSS share as a checkerboard, 10 bumps a
+       rail on both dies (``flow/bump_sources.py``). Every released layout's
+       drop was taken again on it.
+     - ``ir`` of every level on the power virus (run 30)

@@ -11,6 +11,47 @@ The ports, handshakes, status codes and registers are specified in
 ``interface.rst``, and the design itself in ``specification.rst``. These notes
 cover what the top must provide and what it gets.
 
+Releases 1.2 and 2.3
+--------------------
+
+Release 1.2 repairs release 1.1 and release 2.3 repairs release 2.1, with
+the same three changes to the RTL (``specification.rst``, Lookup pipeline
+and Register bridge). STATUS.idle stays 0 while the fetch of a failed walk's
+slot is still out, so the documented reconfiguration can no longer empty a
+slot whose fill is coming. Lookups that answer DISABLED no longer hold
+STATUS.idle at 0, so the channel may keep reading while firmware
+reconfigures. A register write that the slave answers with ERROR across a
+core reset is no longer performed afterwards. On releases 1.0 to 2.2, firmware
+that has seen an INTEGRITY error must wait until the memory side has
+returned every fill before it invalidates, and the channel must stop its
+lookups while firmware reconfigures.
+
+Each was laid out afresh from its repaired sources by the flow of its line,
+so the GDS, netlist, parasitics, timing models and scan chains are new. The
+outline, pins and abstract LEF are 1.0's and 2.0's byte for byte, and the
+ports, registers and their timing at the ports keep their budgets.
+
+=============================== ========================= =========================
+Figure                          1.2                       2.3
+=============================== ========================= =========================
+Setup, SS / hold, FF            +34.4 ps / +8.9 ps        +33.6 ps / +7.6 ps
+clk_core insertion, SS/TT/FF    291.4 / 211.0 / 166.1 ps  286.6 / 208.6 / 165.1 ps
+clk_fabric insertion, SS/TT/FF  145.0 / 105.5 / 83.4 ps   133.7 / 96.6 / 76.3 ps
+clk_core register skew          50.4 ps                   57.3 ps
+Placed instances                78,107                    54,717
+Power, power virus              87.3 mW                   82.5 mW
+IR drop, VDD / VSS              1.66% / 1.52%             1.59% / 1.59%
+Longest scan chain              1109 flops                740 flops
+Hand-off items                  18                        19
+=============================== ========================= =========================
+
+The IR figures of every release are now taken on one 50 um bump array that
+VDD and VSS share (Power, below). On it the power virus drops 1.73% on VDD
+and 1.56% on VSS on 1.0 and 1.1, and 1.57% and 1.44% on 2.0 and 2.1
+(``runs/30_repairs_1_2_2_3.rst``), against 2.4%. At 1.25 times the virus
+power that is 2.07% on VDD and 1.90% on VSS for 1.2 and 1.99% and 1.99% for 2.3 (1.0 and 1.1: 2.16% and 1.95%, 2.0 and 2.1: 1.96% and 1.80%), which the top must leave the block of each rail's
+3% budget.
+
 Release 2.2
 -----------
 
@@ -129,10 +170,10 @@ Power, IR and bumps
 ~~~~~~~~~~~~~~~~~~~
 
 The power-virus power is 78.4 mW (1.1: 86.5 mW), of which 51.9 mW is the
-macros' and 1.8 mW leakage at TT. The static drop is 1.22% on VDD and 1.14%
-on VSS against 2.4%. The bumps keep the 50 um pitch and origins of 1.x, and
-the smaller die holds 12 of each rail (1.x: 12 VDD and 20 VSS), listed in
-``v2/bumps.toml``. The top's bump grid must match.
+macros' and 1.8 mW leakage at TT, with the virus of releases 1.0 to 2.1. The
+smaller die holds the same 5 x 4 bump array as 1.x (Power, below), listed in
+``v2/bumps.toml``, and the drop on it is given under Release 1.2 and 2.3.
+The top's bump array must match.
 
 Scan chains
 ~~~~~~~~~~~
@@ -331,6 +372,15 @@ happens to an access that a reset meets. The two resets
 are independent, and either can be asserted alone or both together in any
 order.
 
+``rst_fabric_n`` is the HRESETn of the AHB-Lite bus, and the bus master must
+be reset with it. A master that is not reset and waits in a data phase sees
+OKAY for a write that the block dropped. ``ahb_readyout`` is 0 while the
+fabric side is in reset, and the slave takes its first address phase at the
+third or fourth ``clk_fabric`` edge after ``rst_fabric_n`` rises, so a bus
+whose HREADY is multiplexed must present no address phase to the block
+before the fourth edge, for example by releasing the master's reset three
+fabric cycles after the block's.
+
 In release 1.1 ``rst_core_n`` also clears the configuration lock, together
 with the key and root counters, while ``rst_fabric_n`` leaves both as they
 are. A block that has just left a core reset can be loaded and locked by
@@ -359,8 +409,8 @@ these obligations:
 
 A fill that breaks these rules is dropped and logged as STALE_FILL. A fetch
 that never gets its fill leaves its walk, and every lookup waiting on it,
-without an answer. The block may hold ``fill_ready`` low for some cycles
-while a fill waits for its macros.
+without an answer, and keeps STATUS.idle at 0. ``fill_ready`` is low only
+during reset.
 
 Programming
 -----------
@@ -391,9 +441,11 @@ CONTROL.enable can change until the next core reset, and every configuration
 write and invalidate answers ERROR. To change the configuration of an
 unlocked block later, for example new root counters, clear CONTROL.enable,
 wait until STATUS.idle reads 1 (walks in flight finish first), and repeat the
-sequence from the step that changes. A locked block needs a core reset and
+sequence from the step that changes. STATUS.idle stays 0 until every fetch
+is back, those of failed walks too. A locked block needs a core reset and
 the whole sequence. Lookups that reach the block while it is
-disabled answer DISABLED. Every channel must get its own channel number even
+disabled answer DISABLED and do not hold STATUS.idle at 0, so the channel
+may keep reading while firmware reconfigures. Every channel must get its own channel number even
 when the copies share one key, because the channel number is what keeps a
 node of one channel from verifying in another.
 
@@ -481,13 +533,17 @@ Power
 -----
 
 Signals use M1 to M7. M8 and M9 carry power from bumps straight above the
-block, on a 50 um pitch for each rail, with the first VDD bump centre at
-(50, 50) um and the first VSS bump centre at (27.5, 27.5) um from the die's
-south-west corner. M8 and M9 are a mesh of 1.5 um straps every 2.5 um, VDD
-and VSS alternating, and a strap of the right net runs through every bump
-centre. Each bump is a 16 um square pad over three of its net's M9 straps,
-and the block's IR analysis is fed at those straps. The top must place its
-bumps on that grid and must not route signals on M8 or M9 over the block.
+block. The IR analysis of every release takes one bump array at a 50 um
+pitch in x and y that VDD and VSS share, VDD and VSS alternating as a
+checkerboard, 5 columns by 4 rows, with the first bump centre, a VDD one, at
+(23.75, 21.25) um from the 1.x die's south-west corner and at (13.75, 13.75)
+um on the 2.x die. Each rail has 10 bumps. M8 and M9 are a mesh of 1.5 um
+straps every 2.5 um, VDD and VSS alternating, and each bump centre lies
+halfway between a VDD and a VSS strap, so each 16 um square pad covers three
+M9 straps of each net and connects to those of its own. The block's IR
+analysis is fed at those straps (``signoff/bumps.toml``,
+``v2/bumps.toml``). The top must place its bumps on that array and must not
+route signals on M8 or M9 over the block.
 
 The block's IR limit of 3% per rail at 1.25 times the power-virus power
 counts from its bumps down. Drops above the bumps, in the package and in the

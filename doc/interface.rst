@@ -13,8 +13,20 @@ Parameters
 =============== ======= ==========================================================
 Parameter       Default Meaning
 =============== ======= ==========================================================
-``NUM_ENGINES`` 3       Number of hash engines, 3 to 5. The walk rate scales with it.
+``NUM_ENGINES`` 3       Number of hash engines, 3 to 5
 =============== ======= ==========================================================
+
+The full-depth walk interval at the ports, from the workload run of the
+testbench (seed 1), is this. Above three engines walk setup, one walk at a
+time, sets it rather than the engines (doc/specification.rst, Throughput).
+
+============= ================ ================
+Engines       1.x (cycles)     2.x (cycles)
+============= ================ ================
+3             34.56            34.65
+4             26.18            28.59
+5             25.22            28.11
+============= ================ ================
 
 Ports
 -----
@@ -90,9 +102,16 @@ A lookup that is both out of range and met while disabled is answered
 DISABLED.
 
 Every accepted lookup gets exactly one response, unless ``rst_core_n`` is
-asserted before the response is taken. A lookup that hits a verified leaf,
+asserted before the response is taken. The reset acts at the third
+``clk_core`` edge after the pin falls (Resets). In the two cycles before, the
+block may still present a response, which is taken as usual, and may accept
+lookups, which it never answers. No lookup accepted before the reset acts is
+answered after it. A lookup that hits a verified leaf,
 with no other traffic, raises ``response_valid`` in the fourth cycle after the
-cycle in which it was accepted (hit latency 4, the limit is 5).
+cycle in which it was accepted (hit latency 4, the limit is 5). Back-to-back
+hits with ``response_ready`` high are accepted at about four in five cycles
+(300 in 374), because ``lookup_ready`` drops while the response queue lacks
+room for every lookup that may still need it.
 
 Fetch and fill
 --------------
@@ -101,8 +120,7 @@ On a miss the verifier issues one fetch for every node of the line's path
 that is neither cached nor already in flight, up to the level below the
 on-chip root. A fetch carries a slot tag ``{set[5:0], way[1:0]}`` that the
 memory side must return with the node as ``fill_tag``. Fills may return in
-any order and with any latency. ``fill_ready`` is low only during reset and
-while a fill is waiting for its macros.
+any order and with any latency. ``fill_ready`` is low only during reset.
 
 A fill whose tag names a slot that is not waiting for a node (never fetched,
 already filled, or fetched before the last core reset) is dropped, and its
@@ -173,12 +191,21 @@ Offset  Name          Acc  Reset Fields
 0x140   ROOT          RW C 0     root counter k: [31:0] at 0x140 + 8k, [55:32] in [23:0] at 0x144 + 8k
 ======= ============= ==== ===== =========================================================================
 
+A write to ERROR_INFO changes only ``valid`` (and ``overrun`` from release
+2.1). The status and line fields keep their values.
+
 Invalidate (CONTROL[1]) follows the same rule as a configuration write: it
 is refused with ERROR unless the verifier is disabled, idle and unlocked. It returns
 every slot to invalid. Disabling while walks are in flight lets them finish,
 and STATUS.idle rises when the last one has answered. STATUS.idle is 1 when no
 lookup is in the pipeline, no walk is in use, no node is being hashed and no
-fetch is outstanding.
+fetch is outstanding, the fetches of draining slots included. A lookup that
+meets the block disabled answers DISABLED and touches no walk, slot or
+configuration, so it does not count, and neither do answers waiting in the
+response queue. The channel may therefore keep sending lookups while
+firmware reconfigures. Releases 1.0 to 2.2 leave out the draining slots and
+count the lookups that answer DISABLED (doc/integration.rst, Releases 1.2
+and 2.3).
 
 Configuration lock
 ~~~~~~~~~~~~~~~~~~
@@ -219,9 +246,18 @@ addresses after the bridge's wait states.
 A core register read takes 7 ``clk_fabric`` cycles in the data phase and a
 write 10 at the nominal clocks. Writes wait three fabric cycles before they
 cross, so that a master reset in that time cannot hand over corrupted data.
-After ``rst_core_n`` rises, accesses keep getting ERROR until the bridge has
-re-armed, which takes up to 20 ns at the nominal clocks. A request that was
-in the bridge when the core reset is answered with ERROR and never performed.
+After a reset, core register accesses get ERROR while the slave sees the
+core's recovery flag, and wait while the fabric half of the bridge recovers.
+The core keeps its flag up while it refuses a request left from before its
+reset, until it sees both that request and the fabric's flag low. The bridge
+has re-armed at most 25 ns after the later of ``rst_core_n`` and
+``rst_fabric_n`` rises at the nominal clocks (doc/specification.rst, Register
+bridge). An access whose data phase meets a core reset is answered OKAY if
+the core performed it before the reset acted, whose effect the reset then
+clears, and ERROR otherwise. An access answered with ERROR is never
+performed, on releases 1.2 and 2.3 for a core reset of at least its minimum
+length. On 1.0 to 2.2 a write that meets a core reset during its three-cycle
+hold can be answered with ERROR and still performed.
 
 Error log
 ---------
@@ -308,10 +344,14 @@ rst_fabric_n    8 cycles of clk_fabric         AHB slave and the fabric half of 
 =============== ============================== ====================================================
 
 Each reset is synchronized into its own domain and then acts synchronously,
-so both clocks must run while a reset is asserted. While the fabric side is
-in reset ``ahb_readyout`` is 0, and it rises in the cycle after the reset
-ends. A core reset alone drops every walk, and lookups accepted before it
-get no answer. A fabric reset alone drops the transfer that its side of the
+so both clocks must run while a reset is asserted. ``ahb_readyout`` is 0
+while the fabric side is in reset, unlike the AHB-Lite rule that a slave
+drives HREADYOUT high in reset, so a bus whose HREADY is the block's own
+``ahb_readyout`` waits by itself. The slave takes its first address phase at
+the third or fourth ``clk_fabric`` edge after ``rst_fabric_n`` rises, and the
+bus must present none to it before the fourth edge, for example by releasing
+the master's reset three fabric cycles later. A core reset alone drops every
+walk, and lookups accepted before it acts get no answer. A fabric reset alone drops the transfer that its side of the
 bridge holds. A write that the core side had already taken completes, and
 otherwise it is not performed. The core never performs a partial or
 corrupted write. A fabric reset alone leaves the configuration, the lock and the error log (overrun too)

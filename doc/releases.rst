@@ -1,6 +1,34 @@
 Releases
 ========
 
+1.2 and 2.3
+-----------
+
+Releases 1.1 and 2.1 with three repairs of the RTL, made by patches on
+copies of their sources (``repair/``) and laid out afresh by the flow of
+each line: STATUS.idle counts the fetches of draining slots, leaves out
+lookups that answer DISABLED, and a write that the AHB slave answers with
+ERROR across a core reset is dropped in the bridge instead of performed
+(design review F1 to F3). The IR runs of every release now take one 50 um
+bump array that VDD and VSS share (F4). Run 30
+(``runs/30_repairs_1_2_2_3.rst``) gives the cases, which fail on 1.0, 1.1,
+2.0 and 2.1 and pass on 1.2 and 2.3, the layouts, the drops of every
+released layout on the new array, and the whole sign-off runs of ``make
+signoff``, which now covers 1.0, 1.2, 2.0 and 2.3::
+
+    SIGNOFF PASS tree_verifier: 28 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tree_verifier_repair1: 28 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tree_verifier_v2: 28 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tree_verifier_repair2: 28 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Still listed: a core reset shorter than 9 cycles, below the minimum of 16,
+can still leave an ERROR-answered write performed; the gaps of the new
+cases named in run 30; and the items of 2.2 and earlier.
+
 2.2
 ---
 

@@ -198,6 +198,15 @@ L3    The response register at the east edge, which drives ``response_*``,
 A hit therefore raises ``response_valid`` four cycles after acceptance, one
 cycle inside the limit of five.
 
+STATUS.idle is a register that takes the NOR of four busy terms: the
+pipeline's, the cache's, the walk table's (walks in use, setup and fetch
+queue) and the engines'. The pipeline counts a lookup in L0 only while the
+block is enabled, and in L1 and L2 every item but a lookup decided while
+disabled, which answers DISABLED and touches nothing. The cache counts its
+fill and result stages and every draining slot, whose fetch is still out.
+Both rules hold from releases 1.2 and 2.3. The RTL of 1.0 to 2.1 counts
+every item of the pipeline and no draining slot.
+
 At L2 a way hits when its tag-valid bit is set, its state is verified, its
 tag matches and every data macro that the counter needs was read for this
 lookup in L1. The state and tag-valid bits come from the slot flops in the L2
@@ -772,6 +781,12 @@ scan shift     10 ns      both clocks in mode ``shift``, every port 3.0 ns
 The timing targets use 27 ps of setup and 8 ps of hold uncertainty, the SS
 corner at 0.63 V and 100 C with 5% OCV, and hold also at FF.
 
+The function, the minimum reset lengths and the recovery times hold for
+``clk_fabric`` periods from 2.5 ns, the period that the layout is timed at,
+to 4.8 ns. Above 4.8 ns a core reset of 16 cycles can end before the slave
+has seen the core's flag (Minimum lengths). The wait-state counts in
+doc/interface.rst are those of the nominal clocks.
+
 The only crossing is the register bridge, described below. Its request,
 acknowledge and recovery flags cross through two-flop synchronizers, and its
 data registers are held steady while the other side reads them.
@@ -819,15 +834,37 @@ request low. The fabric side starts no new access until it has seen the
 acknowledge fall.
 
 Each side also has a recovery flag, which its reset sets and which the other
-side reads through a synchronizer. The core lowers its flag once its
-synchronizers have settled, two cycles after its reset ends. If it then finds
-a request still up from before its reset, it refuses it. The refused access
-is answered with ERROR through the normal acknowledge and never reaches the
-control registers. The fabric keeps its flag up after its reset until the
-core has acknowledged it, then lowers it and waits for the acknowledge to
-fall before it accepts an access. While the AHB slave sees the core's flag it
-answers core register accesses with ERROR, and while the bridge recovers it
-holds an access in wait states.
+side reads through a synchronizer. Two cycles after its reset ends, once its
+synchronizers have settled, the core looks at the request once. If the
+request is low, the core lowers its flag. If a request is still up from
+before its reset, the core refuses it and keeps its flag up until it sees
+both that request and the fabric's flag low. The refused access is answered
+with ERROR through the normal acknowledge and never reaches the control
+registers. The fabric keeps its flag up after its reset until the core has
+acknowledged it, then lowers it and waits for the acknowledge to fall before
+it accepts an access. While the AHB slave sees the core's flag it answers
+core register accesses with ERROR, and while the bridge recovers it holds an
+access in wait states.
+
+A write waits three fabric cycles in the bridge before its request rises
+(doc/interface.rst, Registers). If the fabric sees the core's flag during
+that hold, the bridge drops the write at that edge, where the slave answers
+it with ERROR, so no request rises after the slave has answered its access.
+
+We count recovery times with each crossing wire at its 909 ps bound and
+each synchronizer taking its latest edge, so a change is acted on at most
+three receiving cycles after it arrives. When the core leaves reset last, its
+first active edge is at most three cycles after the pin rises, and it looks
+at the request two cycles later, 4.5 ns in all. Acknowledging the fabric's
+flag, the fabric lowering it, the core dropping the acknowledge and the
+fabric seeing it fall take 0.9 + 7.5, 0.9 + 2.7 and 0.9 + 7.5 ns, so the
+bridge is ready 25.0 ns after ``rst_core_n`` rises. A refused request takes
+the same three crossings. When the fabric leaves reset last, it lowers its
+flag five fabric cycles after the pin rises, once it has seen the
+acknowledge, and the core's answer and the fabric's view of it follow in
+0.9 + 2.7 and 0.9 + 7.5 ns, 24.6 ns in all. The bridge has therefore
+re-armed at most 25 ns after the later of the two resets rises. At other
+fabric periods F the bound is the larger of 10.0 ns + 6F and 4.5 ns + 8F.
 
 Configuration lock
 ------------------
@@ -903,16 +940,21 @@ asynchronous reset. A reset therefore needs its clock to run. With a
 synchronizer of two flops, registers are cleared at the third or fourth
 edge after the pin falls and run again from the third or fourth edge after it
 rises. Every ready and valid output is a register cleared by the synchronized
-reset, so outputs only switch on their clock edge, and no port accepts a
-transfer while the logic behind it is in reset.
+reset, so outputs only switch on their clock edge, and no stream accepts a
+transfer while the logic behind it is in reset. The AHB slave ignores an
+address phase that it samples while its side is in reset, so the bus must
+present none before the fourth fabric edge after ``rst_fabric_n`` rises
+(doc/interface.rst, Resets).
 
 A core reset alone clears the cache, the walks, the engines, the pipelines,
 the configuration, the configuration lock (1.1) and the error log with its overrun flag (2.1). Lookups accepted before it get no answer.
 The memory side is reset by the same pin and discards the fetches in flight,
 so no fill of an old walk can land in a reused slot. The AHB side does not hang
-on a core reset. An access that the bridge was carrying is answered with
-ERROR, either by the AHB slave once it sees the core's flag or by the core's
-refusal after it.
+on a core reset. An access whose data phase meets it is answered OKAY if the
+core performed it before the reset acted, whose effect the reset then
+clears, because the core's reply was already on its way. Otherwise it is
+answered with ERROR, either by the AHB slave once it sees the core's flag or
+by the core's refusal after it, and never performed.
 
 A fabric reset alone clears the AHB slave and the fabric half of the bridge,
 and ``ahb_readyout`` stays low until it ends. The transfer that the fabric
@@ -941,17 +983,26 @@ nothing reads them as data. A node half way through an engine and the contents
 of the pipelines are dropped at that same edge through their valid bits and
 pass counters.
 
-The bridge's recovery handshake keeps the two sides consistent after a reset
-of any length that the synchronizer catches, because each flag stays up until
-the other side has answered it. The minimum lengths are chosen so that
-recovery is also prompt.
+The bridge's recovery handshake keeps the two sides consistent after a
+fabric reset of any length that the synchronizer catches, and after a core
+reset of at least 9 cycles, because each flag stays up until the other side
+has answered it. The minimum lengths are chosen so that recovery is also
+prompt.
 
-For a core reset of 16 cycles the synchronized reset is high for at least 15
-cycles, and the core's flag for two more, 17 cycles or 15.5 ns. The fabric's
-synchronizer needs the flag steady across at most three fabric edges (7.5 ns)
-to show it. The AHB slave therefore sees the core in reset during the reset
-itself and answers at once. The flag is up for about twice as long as the
-synchronizer needs.
+For a core reset of N cycles, counted from the core edge e3 at which the
+core's flag rises, the synchronized reset is high for at least N - 1 cycles
+and the flag for two more. The core looks for a stale request once, and its
+synchronizer then shows the request as it stood at e3 + (N - 1) cycles. The
+slave sees the flag at most 0.9 + 7.5 ns after e3, and the bridge drops a
+write that it still holds then, so the last request to rise does so one
+fabric cycle earlier, by e3 + 5.9 ns, and reaches the core by e3 + 6.8 ns.
+Every access that the slave answers with ERROR is therefore refused by the
+core, not performed, once (N - 1) x 0.909 ns exceeds 6.8 ns, from N = 9. At
+16 cycles the look comes at e3 + 13.6 ns, 6.8 ns after the last request, and
+the flag is up for 17 cycles (15.5 ns), about twice the 8.4 ns that the slave
+needs to see it, so the slave answers during the reset itself. Without the
+drop a held write could raise its request up to three fabric cycles later,
+by e3 + 13.4 ns, and reach the core after its look.
 
 For a fabric reset of 8 cycles the synchronized reset is high for at least 7
 cycles, or 17.5 ns, and the fabric's flag is up from its first edge. The core
@@ -1083,13 +1134,21 @@ fetch, fill ports  8 each                                                  34 ea
 tag macros         1 lookup, up to 8 probes, 8 tag writes, 1 replay        34 each
 data macros        8 fill writes and 8 engine loads (2 macros each), up    34 each, different ways
                    to 8 parent reads (1 macro), 1 replay                   in parallel
-walk setup         17 cycles without contention                            34
+walk setup         17 cycles uncontended (2.x: 19), one walk at a time     34
 ================== ======================================================= ==========================
 
 The engines have no slack at the target, which is why the scheduler keeps the
 next node staged and loads a slot in the cycle that it frees. The other
 resources have room, so fills, probes and replays can wait for a macro
 without lowering the walk rate.
+
+Setup is the next limit. Under the workload's contention it takes about 25
+cycles a walk in 1.x and 28 in 2.x, whose setup also reads the walk's index
+at its pick. At four engines (26 cycles of engine
+time a walk) the 1.x walk interval still follows the engines, 26.18 cycles,
+while 2.x stays at 28.59. At five (20.8 cycles) both are set by setup, 25.22
+and 28.11 cycles (workload run, seed 1, with ``NUM_ENGINES`` set in a copy of
+the 1.1 and 2.1 sources).
 
 Walk table occupancy
 ~~~~~~~~~~~~~~~~~~~~
@@ -1161,12 +1220,16 @@ The grid has M1 and M2 follow-pins, M5 and M6 straps, and M7 straps that
 share their layer with signal tracks. M8 and M9 carry only power, so they
 form a mesh over the whole core of 1.5 um straps every 2.5 um, VDD and VSS
 alternating (1 um is the spacing that straps over 1 um wide need). Signals
-use M1 to M7 only. Each rail's bumps are on a 50 um pitch, with the first
-VDD bump at (50, 50) um on the die and the first VSS bump at (27.5, 27.5) um,
-so each bump centre lies on a strap of its own net. That gives 12 VDD and 20
-VSS bumps. Each bump is a 16 um square pad, which covers three M9 straps of
-its net, and the IR analysis takes as sources the points of those straps
-under each pad rather than one point a bump, which would overstate the drop.
+use M1 to M7 only. The bumps are one array at a 50 um pitch in x and y that
+VDD and VSS share, alternating as a checkerboard. It holds as many columns and
+rows as fit whole pads on the die, 5 x 4 on both dies, so each rail has 10
+bumps. The array is centred on the die and moved to the nearest place where
+every bump centre lies halfway between a VDD and a VSS strap, which puts the
+first bump, a VDD one, at (23.75, 21.25) um on the 1.x die and at
+(13.75, 13.75) um on the 2.x die. Each bump is a 16 um square pad, which
+covers three M9 straps of each net, and the IR analysis takes as sources the
+points of its own net's straps under each pad rather than one point a bump,
+which would overstate the drop.
 
 The tag macros and the walk table draw 3.1 and 6.1 mW from 88 and 102 um2,
 20 and 34 times the core's average power density. Their supply pins are
@@ -1695,4 +1758,27 @@ Case                       Run             Stimulus and expected result
                                            entry is the only free one in turn. Leaves are
                                            forged in pairs, and each answer is as
                                            predicted.
+``idle_drain``             ``test=errors`` Releases 1.2 and 2.3 (``+idle_drain``). A cold
+                                           line with a node of level 2 to 7 forged, and its
+                                           leaf's fill held after the failure. STATUS.idle
+                                           reads 0 and CONTROL = 0x3 answers ERROR while the
+                                           fill is held. Once it is back, the reconfiguration
+                                           is accepted, four good lines reserve the leaf's
+                                           set and answer OK, and nothing more is logged.
+``idle_disabled``          ``test=         Releases 1.2 and 2.3 (``+idle_disabled``). After
+                           registers``     CONTROL = 0, a lookup offered in every cycle, then
+                                           in every other cycle. STATUS.idle reads 1, CHANNEL
+                                           writes and CONTROL = 0x3 are accepted, and every
+                                           lookup is answered as predicted. A walk in flight
+                                           still holds idle at 0 after the disable.
+``reset_write``            ``test=bridge`` Releases 1.2 and 2.3 (``+reset_write``). 232
+                                           CHANNEL writes, each met by a core reset of 9 to
+                                           16 cycles whose pin falls from 2.3 ns before to
+                                           16 cycles after the address phase. No write, OKAY
+                                           or ERROR, leaves its value after the reset, and
+                                           some are answered ERROR.
 ========================== =============== ================================================
+
+``make repair-cases`` runs each of the last three cases alone on every
+release. Each fails on the RTL of 1.0, 1.1, 2.0 and 2.1 with the error that
+names its fault and passes on 1.2 and 2.3.
