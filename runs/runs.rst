@@ -45,6 +45,8 @@ Run                      Stage reached     WNS (ps) TNS (ps)  Hold (ps) Overflow
 27 release 2.1 run       sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
 28 2.2 virus, mutants    bench, power, IR  --       --        --        --         --    2.1's layout
 29 release 2.2 run       sign-off          +38.5    0         +5.3      --         0     39,823 core, 55.2%
+30 1.2, repaired         sign-off          +34.4    0         +8.9      --         0     46,754 core, 55.4%
+30 2.3, repaired         sign-off          +33.6    0         +7.6      --         0     39,823 core, 55.2%
 ======================== ================= ======== ========= ========= ========== ===== ======================
 
 From run 05 on the clocks are propagated through the built tree. Runs 05 and
@@ -95,6 +97,10 @@ release run of 2.2, ``make signoff`` of all four levels with ``--record`` on
 a fresh clone of commit 551faf3, which rebuilt the four GDS with their
 release SHA-256, and then ``--release`` on 2.1's level at commit f7609b3;
 its row gives the 2.1 level.
+Run 30 is releases 1.2 and 2.3, the repaired sources of 1.1 and 2.1 laid out
+afresh by the flows of their lines, with ``make signoff`` of 1.0, 1.2, 2.0
+and 2.3 on the main build and the IR of every released layout on the shared
+bump array; its rows give the two new levels.
 
 Records
 -------
@@ -198,3 +204,11 @@ with the number of cells taken.
 ``img/ir_map_2_2_v2.png`` and ``img/ir_map_2_2_eco2.png`` are the static IR
 drop of releases 1.0, 1.1, 2.0 and 2.1 on the power virus of release 2.2
 (run 28), in the same colours.
+
+``img/ir_map_30_base.png``, ``img/ir_map_30_eco1.png``,
+``img/ir_map_30_v2.png``, ``img/ir_map_30_eco2.png``,
+``img/ir_map_30_repair1.png`` and ``img/ir_map_30_repair2.png`` are the
+static IR drop of releases 1.0, 1.1, 2.0, 2.1, 1.2 and 2.3 on the power
+virus, fed by the shared 50 um bump array (run 30), in the same colours.
+``img/units_1_2.png`` and ``img/units_2_3.png`` show the placements of 1.2
+and 2.3 with their units in colour.
