@@ -592,6 +592,21 @@ clock edge.
 Known weaknesses
 ----------------
 
+Of releases 1.2 and 2.3, beside those of 1.1 and 2.1 below, which they keep:
+
+* A core reset shorter than 9 cycles, below its minimum of 16, can still
+  leave a register write that was answered ERROR performed: a trial sweep
+  showed it at 3 to 5 cycles. From 9 cycles on the derivation in
+  ``specification.rst`` (Minimum lengths) rules it out.
+* The repair cases leave out several draining slots at once, draining
+  slots at levels 1 and 0, locked blocks, configuration writes other than
+  CHANNEL and CONTROL, and reads, other registers and a fabric reset across
+  a core reset (``runs/30_repairs_1_2_2_3.rst``).
+* Their hand-off sets are new, and the IR items of the 1.1 and 2.1 sets
+  still come from the old bumps.
+* The slot 103 and walk 23 survivors of the 1.x draw (release 2.2, below)
+  come up again on 1.2.
+
 Of release 2.2, beside those below that it keeps:
 
 * Two mutants of the 1.x sign-off draw survive: slot 103's tag-valid bit
