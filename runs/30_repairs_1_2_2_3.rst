@@ -170,7 +170,8 @@ The IR maps of these runs are ``img/ir_map_30_base.png``,
 ``img/ir_map_30_repair2.png``, and ``img/units_1_2.png`` and
 ``img/units_2_3.png`` show the placements of 1.2 and 2.3 by unit. 1.2 keeps
 the two survivors of the 1.x draw (mutants 19 and 28, as on 1.0). CI on a
-clean clone of commit c846b82 passed in 1,693 s beside the run of 1.2.
+clean clone of commit c846b82 passed in 1,693 s beside the run of 1.2, and
+on f0921c6 in 1,610 s beside the release run of 2.3.
 
 Measurements for the documents
 ------------------------------
