@@ -25,6 +25,19 @@ signoff``, which now covers 1.0, 1.2, 2.0 and 2.3::
     SIGNOFF PASS tree_verifier_repair2: 28 passed;
       not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Then ``signoff run --release`` passed on both new levels, on a clone of
+commit f0921c6 that reads the same build folder, with ``release`` true,
+nothing left out or open and the record check within its bounds::
+
+    SIGNOFF PASS tree_verifier_repair1: 29 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tree_verifier_repair2: 29 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+(1.2 in about 48 min, 2.3 in about 28 min). No release run from a fresh clone was made.
+
+Releases 1.2 and 2.3 are commit f0921c6.
+
 Still listed: a core reset shorter than 9 cycles, below the minimum of 16,
 can still leave an ERROR-answered write performed; the gaps of the new
 cases named in run 30; and the items of 2.2 and earlier.

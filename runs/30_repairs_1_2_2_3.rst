@@ -194,8 +194,18 @@ out several draining slots at once, levels 1 and 0, locked blocks,
 configuration writes other than CHANNEL and CONTROL, reads and other
 registers across a reset, and a fabric reset at the same time.
 
-Not run: a release run from a fresh clone and ``signoff run --release`` on
-1.2 and 2.3, whole sign-off runs of 1.1 and 2.1 (only power and IR, above,
+Then ``signoff run --release`` passed on both new levels, on a clone of
+commit f0921c6 that reads the same build folder, with ``release`` true,
+nothing left out or open and the record check within its bounds::
+
+    SIGNOFF PASS tree_verifier_repair1: 29 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tree_verifier_repair2: 29 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+(1.2 in about 48 min, 2.3 in about 28 min). No release run from a fresh clone was made.
+
+Not run: a release run from a fresh clone, whole sign-off runs of 1.1 and 2.1 (only power and IR, above,
 since their layouts, GDS and benches are unchanged), their mutant draws, and
 their hand-off sets, whose IR items still carry the old bumps. The ECO
 comment in ``flow/eco.tcl`` was shortened while ``make signoff`` ran (commit
