@@ -597,7 +597,8 @@ named by their plusargs, and the Murphi models are in ``model/murphi/``.
      - A write still held when the fabric sees the core's flag is dropped at
        that edge (``repair/shared_rtl.patch``). The minimum lengths are
        derived again with the hold: an ERROR answer is never performed from
-       9 cycles of core reset on, and the minimum stays 16.
+       9 cycles of core reset on at a fabric period of 2.5 ns, or 14 at
+       4.8 ns, and the minimum stays 16.
      - ``test=bridge +reset_write``, which fails on 1.0 to 2.1 (run 30)
    * - F4
      - The IR runs fed each rail from its own 50 um lattice, offset by

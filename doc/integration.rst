@@ -594,10 +594,11 @@ Known weaknesses
 
 Of releases 1.2 and 2.3, beside those of 1.1 and 2.1 below, which they keep:
 
-* A core reset shorter than 9 cycles, below its minimum of 16, can still
-  leave a register write that was answered ERROR performed: a trial sweep
-  showed it at 3 to 5 cycles. From 9 cycles on the derivation in
-  ``specification.rst`` (Minimum lengths) rules it out.
+* A core reset below its minimum of 16 cycles can still leave a register
+  write that was answered ERROR performed: a trial sweep at the nominal
+  clocks showed it at 3 to 5 cycles. The derivation in
+  ``specification.rst`` (Minimum lengths) rules it out from 9 cycles on at
+  the nominal fabric period of 2.5 ns and from 14 cycles on at 4.8 ns.
 * The repair cases leave out several draining slots at once, draining
   slots at levels 1 and 0, locked blocks, configuration writes other than
   CHANNEL and CONTROL, and reads, other registers and a fabric reset across

@@ -38,8 +38,9 @@ nothing left out or open and the record check within its bounds::
 
 Releases 1.2 and 2.3 are commit f0921c6.
 
-Still listed: a core reset shorter than 9 cycles, below the minimum of 16,
-can still leave an ERROR-answered write performed; the gaps of the new
+Still listed: a core reset below the minimum of 16 cycles and shorter than
+the derived bound (9 cycles at a fabric period of 2.5 ns, 14 at 4.8 ns) can
+still leave an ERROR-answered write performed; the gaps of the new
 cases named in run 30; and the items of 2.2 and earlier.
 
 2.2

@@ -984,25 +984,38 @@ of the pipelines are dropped at that same edge through their valid bits and
 pass counters.
 
 The bridge's recovery handshake keeps the two sides consistent after a
-fabric reset of any length that the synchronizer catches, and after a core
-reset of at least 9 cycles, because each flag stays up until the other side
-has answered it. The minimum lengths are chosen so that recovery is also
-prompt.
+fabric reset of any length that the synchronizer catches, because each flag
+stays up until the other side has answered it. After a core reset it also
+needs the reset to be long enough for the core's look for a stale request
+to come after the last request: 9 cycles at the nominal fabric period of
+2.5 ns and 14 cycles at 4.8 ns, as derived below. The minimum lengths are
+chosen so that recovery is also prompt.
 
 For a core reset of N cycles, counted from the core edge e3 at which the
 core's flag rises, the synchronized reset is high for at least N - 1 cycles
 and the flag for two more. The core looks for a stale request once, and its
-synchronizer then shows the request as it stood at e3 + (N - 1) cycles. The
-slave sees the flag at most 0.9 + 7.5 ns after e3, and the bridge drops a
-write that it still holds then, so the last request to rise does so one
-fabric cycle earlier, by e3 + 5.9 ns, and reaches the core by e3 + 6.8 ns.
-Every access that the slave answers with ERROR is therefore refused by the
-core, not performed, once (N - 1) x 0.909 ns exceeds 6.8 ns, from N = 9. At
-16 cycles the look comes at e3 + 13.6 ns, 6.8 ns after the last request, and
-the flag is up for 17 cycles (15.5 ns), about twice the 8.4 ns that the slave
-needs to see it, so the slave answers during the reset itself. Without the
-drop a held write could raise its request up to three fabric cycles later,
-by e3 + 13.4 ns, and reach the core after its look.
+synchronizer then shows the request as it stood at e3 + (N - 1) x 0.909 ns.
+At a fabric period F the slave sees the flag at most 0.9 ns + 3F after e3,
+and the bridge drops a write that it still holds then, so the last request
+to rise does so one fabric cycle earlier, by e3 + 0.9 ns + 2F, and reaches
+the core by e3 + 1.8 ns + 2F. Every access that the slave answers with ERROR
+is therefore refused by the core, not performed, once
+N > 1 + (1.8 ns + 2F) / 0.909 ns.
+
+============ ================== ===================
+``F``        Last request       Smallest ``N``
+============ ================== ===================
+2.5 ns       e3 + 6.8 ns        9
+4.8 ns       e3 + 11.4 ns       14
+============ ================== ===================
+
+At 16 cycles the look comes at e3 + 13.6 ns, 6.8 ns after the last request
+at 2.5 ns and 2.2 ns after it at 4.8 ns. The flag is up for 17 cycles
+(15.5 ns), about twice the 8.4 ns that the slave needs to see it at 2.5 ns
+and just over the 15.3 ns at 4.8 ns, so the slave answers during the reset
+itself. Without the drop a held write could raise its request up to three
+fabric cycles later, by e3 + 13.4 ns at 2.5 ns, and reach the core after its
+look.
 
 For a fabric reset of 8 cycles the synchronized reset is high for at least 7
 cycles, or 17.5 ns, and the fabric's flag is up from its first edge. The core

@@ -37,9 +37,10 @@ slave had answered the write with ERROR, and the core, which looks for a
 stale request once when it re-arms, then took and performed it. A write
 still held when the fabric sees the core's flag is now dropped at that edge
 (``shared_rtl.patch``). The minimum lengths were derived again with the hold
-(``doc/specification.rst``, Minimum lengths): an ERROR answer is never
-performed from 9 cycles of core reset on, and the 16-cycle minimum leaves
-6.8 ns.
+(``doc/specification.rst``, Minimum lengths): at a fabric period of 2.5 ns
+an ERROR answer is never performed from 9 cycles of core reset on, and the
+16-cycle minimum leaves 6.8 ns. The same derivation at a fabric period of
+4.8 ns gives 14 cycles, with 2.2 ns left at 16.
 
 Cases
 -----
@@ -187,8 +188,8 @@ project's tests.
 Not covered
 -----------
 
-A core reset of 3 to 5 cycles, below the 9 cycles of the derivation and the
-16 of the minimum, can still leave an ERROR-answered write performed on the
+A core reset of 3 to 5 cycles, below the 9 cycles of the derivation at a
+fabric period of 2.5 ns and the 16 of the minimum, can still leave an ERROR-answered write performed on the
 repaired RTL (seen in a trial sweep of ``reset_write``). The cases leave
 out several draining slots at once, levels 1 and 0, locked blocks,
 configuration writes other than CHANNEL and CONTROL, reads and other
